@@ -1,0 +1,313 @@
+Lillooet-MUS specification
+==========================
+
+Lillooet-MUS ranks candidate uplink user groups for one component carrier of a 64-antenna cell. For each group of up
+to eight users drawn from a 16-user pool, it loads G + sigma^2 I from the stored Gram matrix of each of eight subbands,
+runs a pivoted LDL decomposition, turns every pivot into a post-cancellation rate, and returns a proportional-fair
+metric with the per-user rates and the decoding order of every subband. The block is one flat ASAP7 macro clocked at
+800 MHz, with eight 256x64 Gram banks and one 256x32 throughput table. Four instances serve the four component
+carriers of the SoC.
+
+The ports, the stream and register formats, and the behaviour at resets and on contention are in the interface
+description (doc/interface.rst). This document fixes the arithmetic, the units and their schedule, the floorplan, the
+clocks and the budgets.
+
+Arithmetic
+----------
+
+All results are bit-exact against the reference model (``model/lmus_model.py``), which implements exactly the rules
+below.
+
+Notation
+~~~~~~~~
+
+``rhe(v, n)`` divides the integer ``v`` by 2^n and rounds half to even. For n = 0 it returns ``v``. For n > 0, with
+``q = floor(v / 2^n)`` and ``r = v - q 2^n``, it returns ``q + 1`` when ``r > 2^(n-1)``, or when ``r = 2^(n-1)`` and ``q``
+is odd, and ``q`` otherwise. Negative values round the same way (``rhe(-3, 1) = -2``, ``rhe(-5, 1) = -2``).
+
+``sat18(v)`` clamps ``v`` to the signed 18-bit range, -131072 to 131071.
+
+Every product is rounded once, by ``rhe``, and then saturated to 18 bits. Sums are formed exactly and saturated once at
+the end, never rounded.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - Gram entry, sigma^2
+     - 16
+     - two's complement integer, common per-subband exponent
+   * - working entry (real, imaginary)
+     - 18 + 18
+     - two's complement integer, LSB = half a Gram LSB
+   * - diagonal
+     - 18
+     - as a working entry, real only
+   * - scaled column entry ``l``
+     - 18 + 18
+     - two's complement, 17 fractional bits (Q1.17)
+   * - reciprocal mantissa ``m``
+     - 18
+     - unsigned, 17 fractional bits, value in (0.5, 1]
+   * - reciprocal exponent ``s``
+     - 5
+     - unsigned, 0 to 16
+   * - rate
+     - 10
+     - unsigned 4.6, 0 to 10.0 (640)
+   * - rate sum per user
+     - 13
+     - unsigned 7.6
+   * - inverse average throughput ``w``
+     - 16
+     - unsigned 4.12, bits 15 to 0 of the table word
+   * - metric
+     - 32
+     - unsigned, 6 fractional bits
+
+The exponent of a subband is common to G and sigma^2, so it cancels in d / sigma^2 and the datapath never uses it. It is
+stored with the block for software.
+
+Loading
+~~~~~~~
+
+A group lists ``n`` pool indices ``x_0`` to ``x_(n-1)``. The group's Hermitian matrix ``A`` has, for positions
+``k <= m``:
+
+- off the diagonal, ``A[k][m] = 2 G[x_k][x_m]``, taken from the stored upper triangle of the pool. When ``x_k > x_m``
+  the stored entry is ``G[x_m][x_k]`` and the loader conjugates it (negates the imaginary part, saturated: -(-32768) is
+  +32768, which fits 18 bits after the doubling as 65536).
+- on the diagonal, ``d_k = 2 Re(G[x_k][x_k]) + 2 sigma^2``. The imaginary part of a stored diagonal entry is ignored.
+
+The working sigma^2 is ``s2 = 2 sigma^2``. Neither sum can overflow 18 bits.
+
+Elimination
+~~~~~~~~~~~
+
+Elimination runs ``n`` steps on the set ``R`` of remaining positions, which starts as all ``n``.
+
+1. The pivot ``p`` is the position in ``R`` with the largest diagonal (signed compare). Ties go to the lowest position.
+   ``p`` is removed from ``R``, and ``d_p`` is the pivot value of this step.
+2. Reciprocal. For ``d_p <= 0``, ``m = 0`` and ``s = 0``. Otherwise ``s = floor(log2 d_p)`` and
+   ``x = d_p 2^(17-s)`` (18 bits, bit 17 set). The seed is ``y0 = T[k]`` with ``k = x[16:10]`` and
+   ``T[k] = floor((2^26 + D) / (2 D))``, ``D = 257 + 2k``. One Newton step follows:
+   ``t = rhe(x y0, 17)``, ``u = 2^18 - t``, ``m = min(rhe(y0 u, 17), 2^17)``. Then 1/d_p is close to
+   ``m 2^(-17-s)``.
+3. Column. For every ``i`` in ``R``, ``c_i = A[i][p]``, read as ``conj(A[p][i])`` where ``p < i``. The scaled column
+   is ``l_i = sat18(rhe(c_i m, s))`` for the real and the imaginary part alike, so that ``l_i`` is close to
+   ``c_i / d_p`` in Q1.17.
+4. Diagonals. For every ``i`` in ``R``: ``d_i = sat18(d_i - P(l_i.re, c_i.re) - P(l_i.im, c_i.im))``, with
+   ``P(a, b) = sat18(rhe(a b, 17))``. This is ``d_i - |c_i|^2 / d_p``.
+5. Off-diagonal entries. For every ``i < j`` in ``R``:
+   ``A[i][j].re = sat18(A[i][j].re - P(l_i.re, c_j.re) - P(l_i.im, c_j.im))`` and
+   ``A[i][j].im = sat18(A[i][j].im - P(l_i.im, c_j.re) + P(l_i.re, c_j.im))``. This is
+   ``A[i][j] - l_i conj(c_j)``.
+
+A pivot that is not positive gives a zero reciprocal, so its step changes nothing. Since it is the largest remaining
+diagonal, every later pivot of the subband is not positive either, and all of them get rate 0.
+
+The diagonal update uses the scaled column ``l_i``, which keeps 17 fractional bits relative to the pivot, and never
+squares a column entry on its own. A squared entry rounded to 18 bits would step by 2^16 at full scale and lose the whole
+cancellation term of two weak, correlated users (sigma^2 = 64, diagonals 224 and a cross term 160 in working units give
+110 here, against 109.7 exactly, where the squared form leaves 224). The test case ``weak_pair`` holds these figures.
+
+Rate
+~~~~
+
+The rate of pivot ``d`` against the working sigma^2 ``s2`` is ``log2(d / s2)`` in unsigned 4.6, capped at 10:
+
+- for ``d <= 0`` the rate is 0.
+- otherwise ``rate = min(max(rhe(L(d) - L(s2), 2), 0), 640)``.
+
+``L(x)`` is log2 of a positive integer below 2^18 with 8 fractional bits: with ``e = floor(log2 x)`` and
+``z = x 2^(17-e)``, ``L(x) = 256 e + LT[z[16:9]]``, where ``LT[k] = floor(256 log2(1 + (2k + 1) / 512) + 1/2)``
+(9 bits, 0 to 256). The table is generated by ``model/gen_tables.py`` into ``rtl/lmus_tables_pkg.sv``. Its largest
+error against log2 is below 0.0045, under a third of the rate LSB.
+
+The rate of subband ``b`` goes to the pivot's user. The decoding order of subband ``b`` is the pivot order read
+backwards: position ``j`` of the order (``j = 0`` is decoded first) holds the pivot of step ``n - j``.
+
+Metric
+~~~~~~
+
+``R_k`` is the sum of the eight subband rates of position ``k`` (13 bits, no saturation needed). ``w_k`` is bits 15 to 0
+of the throughput-table word of the user's identifier, and the metric is the sum over ``k < n`` of
+``rhe(R_k w_k, 12)`` (at most 20 bits).
+
+Working width
+~~~~~~~~~~~~~
+
+The working width follows the noise-propagation method of *Finite Wordlength Analysis of Mixed-Radix FFT Processors for
+Pulsed-OFDM* (section 3): every rounding point is a white, uniform noise source of power q^2/12 at its own LSB ``q``,
+the sources are uncorrelated, and their powers add along the path to the output, weighted by the gain of each path.
+
+- Headroom. The loaded diagonal is the sum of two 16-bit values, so it needs one bit above the Gram width. Pivoting on
+  the largest diagonal of a positive definite matrix keeps every ``|l_i| <= 1`` and makes every later entry no larger
+  than the largest loaded diagonal, so no further growth occurs. That gives 17 bits.
+- Resolution. An entry is updated at most seven times. Each update rounds two products, and the scaled column that it
+  uses carries its own rounding of up to half an LSB of Q1.17, which a full-scale column entry turns into as much noise
+  again. So up to 28 sources of power q^2/12 reach an entry. With one bit below the Gram LSB (q = 1/2 Gram LSB) their sum
+  is 28 (1/4) / 12 = 0.58 Gram LSB^2, of the order of the rounding that the input already carries (1/12 Gram LSB^2 on
+  each part of an entry). Without that bit the elimination noise would be four times larger, 2.3 Gram LSB^2, and would
+  dominate. That gives the 18th bit.
+- The reciprocal keeps 18 bits after one Newton step from an 8-bit seed (about 16 correct bits), so its error reaches
+  the entries only through ``l`` and is below the rounding of ``l`` itself.
+
+The model's test ``test_width_noise`` measures the mean square error of the final pivots against double precision over
+random well-conditioned groups and compares it with this estimate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instance
+     - function
+   * - ``lmus_ingest``
+     - ``u_ingest``
+     - Gram stream into the banks, header check, slot tags and block-complete flags, header hold
+   * - ``lmus_loader``
+     - ``u_loader``
+     - bank ports and their arbitration, reads of a group's subband, 16 to 18-bit conversion, diagonal loading
+   * - ``lmus_regfile``
+     - ``u_regfile``
+     - two contexts of 36 entries of 18 + 18 bits, read by both lanes every cycle
+   * - ``lmus_lane``
+     - ``g_lane[i].u_lane``
+     - off-diagonal update ``a - l conj(c)``, four rounded products, saturating sums
+   * - ``lmus_pivot``
+     - ``u_pivot``
+     - pivot comparator, reciprocal, column scaling, diagonal update (the only writer of the diagonals)
+   * - ``lmus_seq``
+     - ``u_seq``
+     - command queue and checks, pool table, slot closing, context allocation, step scheduling and lane issue
+   * - ``lmus_rate``
+     - ``u_rate``
+     - rates, two sets of sums and orders, metric, throughput table, result packing in command order
+   * - ``lmus_axil``
+     - ``u_axil``
+     - AXI4-Lite slave, ``ID``, the bridge to the core domain, ``STATUS`` and ``RESULTS``
+   * - ``lmus_sram_256x64``
+     - ``g_bank[b].u_bank``
+     - wrapper of one ``fakeram_256x64`` Gram bank
+   * - ``lmus_sram_256x32``
+     - ``u_rate.u_table``
+     - wrapper of the ``fakeram7_256x32`` throughput table
+   * - ``lmus_clock_gate``
+     -
+     - wrapper of an ``ICGx1_ASAP7_75t_R`` clock gate
+   * - ``lmus_reset_sync``
+     - ``u_core_reset``, ``u_cfg_reset``
+     - two-stage reset synchronizer
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+All signals below are on ``clk_core`` and active high. ``core_rst`` is the output of ``u_core_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - meaning
+   * - ingest, seq
+     - ``half_valid[15:0]``, ``half_complete[15:0]``, ``half_tag[255:0]``
+     - tag-valid, block-complete and slot tag of each bank half, index ``2 b + h``, tag in bits ``16 i + 15 : 16 i``
+   * - ingest, seq
+     - ``newest_valid``, ``newest_slot[15:0]``
+     - newest slot count of any header with a good start code seen since the core reset
+   * - ingest, seq
+     - ``hold_valid``, ``hold_slot[15:0]``
+     - a header waits to replace slot ``hold_slot`` in its half
+   * - seq, ingest
+     - ``release_ok``
+     - slot ``hold_slot`` is closed and no queued or running group belongs to it
+   * - ingest, loader
+     - ``wr_valid``, ``wr_bank[2:0]``, ``wr_addr[7:0]``, ``wr_data[63:0]``
+     - one bank write request
+   * - loader, ingest
+     - ``wr_ready``
+     - the write is done in this cycle (low when the loader reads that bank)
+   * - loader, banks
+     - ``bank_ce[7:0]``, ``bank_we[7:0]``, ``bank_addr[63:0]``, ``bank_wdata[63:0]``, ``bank_rdata[511:0]``
+     - the eight bank ports, bank ``b`` in bits ``8 b + 7 : 8 b`` of the address and ``64 b + 63 : 64 b`` of the read data
+   * - seq, rate
+     - ``grp_valid``, ``grp_set``, ``grp_slot[15:0]``, ``grp_tag[7:0]``, ``grp_nfield[3:0]``, ``grp_n[3:0]``,
+       ``grp_ids[63:0]``, ``grp_malformed``, ``grp_old``
+     - a group starts on result set ``grp_set``; ``grp_n`` is 0 for a marker or an error, identifier of position ``k`` in
+       bits ``8 k + 7 : 8 k``
+   * - seq, rate
+     - ``piv_valid``, ``piv_set``, ``piv_sub[2:0]``, ``piv_step[2:0]``, ``piv_pos[2:0]``, ``piv_d[17:0]``,
+       ``piv_s2[17:0]``
+     - one pivot: subband, step (0 first), position, pivot value and working sigma^2
+   * - seq, rate
+     - ``end_valid``, ``end_set``, ``end_missing``
+     - every pivot of the group on that set has been sent; ``end_missing`` marks a ``missing_block`` error
+   * - rate, seq
+     - ``set_busy[1:0]``
+     - the set holds a group whose packet has not left yet
+   * - axil, seq
+     - ``pt_we``, ``pt_addr[3:0]``, ``pt_wdata[31:0]``, ``pt_wstrb[3:0]``; ``pt_rdata[31:0]`` back
+     - pool-table word access, word ``4 t + q``
+   * - axil, rate
+     - ``tp_req``, ``tp_we``, ``tp_addr[7:0]``, ``tp_wdata[31:0]``; ``tp_gnt``, ``tp_rdata[31:0]`` back
+     - throughput-table access, done in the cycle of ``tp_gnt``, read data in the next cycle
+   * - ingest, seq, rate to axil
+     - ``ev_bad_header``, ``ev_malformed``, ``ev_old_slot``, ``ev_missing``, ``ev_result``
+     - one-cycle events for ``STATUS`` and ``RESULTS``
+
+Groups take result sets 0 and 1 in turn from the core reset on, and the rate unit sends packets in the same turn, so
+results leave in command order. ``grp_valid``, ``piv_valid`` and ``end_valid`` may be high in one cycle for different
+sets. A group's ``grp_valid`` comes before its pivots, and its ``end_valid`` after them.
+
+Schedule
+--------
+
+A command enters a queue of four entries in ``lmus_seq``, which checks it and copies the user identifiers at
+acceptance. The sequencer hands the subbands of the head group, in order 0 to 7, to whichever of the two register-file
+contexts is free, and the loader fills that context from the subband's bank. Both contexts eliminate at once and share
+the lanes and the pivot unit. The next group starts as soon as a context and a result set are free, so the last subbands
+of one group overlap the first of the next.
+
+Loading a subband of ``n`` users reads the header word (for sigma^2) and the ``n (n + 1) / 2`` entries of the group,
+about 38 cycles for eight users.
+
+Elimination runs one step per pivot. The first pivot is chosen from the loaded diagonals, and the first column comes
+straight from the register file. For every later step the column of the new pivot must first receive the previous step's
+update, so the lanes update that column first and pass it straight to the pivot unit. The rest of the previous step's
+off-diagonal updates follow in the background, and a pending bit per entry stalls a lane read of an entry whose update is
+still in flight. The step is counted from one registered pivot index to the next, and its budget for the longest case
+(seven users left, six column entries) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, from the cycle after the pivot index is registered
+     - cycles
+   * - reciprocal of the pivot diagonal held by the comparator: normalize, seed table, Newton product, subtract, Newton product
+     - 1 to 5
+   * - column of the pivot through the lanes: 3 issue cycles on two lanes, lane latency 5
+     - 1 to 8
+   * - scaled column ``l = c m`` (two products per entry, two entries a cycle)
+     - 9 to 10
+   * - diagonal update, two products per entry and a saturating subtract
+     - 11 to 13
+   * - comparator over the new diagonals, next pivot index registered
+     - 14 to 15
+
+The step must never exceed 16 cycles. An assertion in ``lmus_seq`` checks every step in every simulation.
+
+A subband of eight users takes about 38 cycles of loading and 11 + 6 x 15 = 101 cycles of elimination. Two contexts in
+flight give a group of eight subbands in about 4 x 140 = 560 cycles. The target is one eight-user group over eight
+subbands every 704 cycles at most, about 570 groups per 0.5 ms slot, measured by the workload run
+(``FIGURE group_cycles``). The lanes carry 56 updates per subband, 28 issue cycles on two lanes, so they are idle most of
+the time, and their spare slots take the background updates of both contexts.
+
