@@ -311,3 +311,29 @@ subbands every 704 cycles at most, about 570 groups per 0.5 ms slot, measured by
 (``FIGURE group_cycles``). The lanes carry 56 updates per subband, 28 issue cycles on two lanes, so they are idle most of
 the time, and their spare slots take the background updates of both contexts.
 
+Clocks, resets and test
+-----------------------
+
+``clk_core`` runs at 1.25 ns. ``clk_cfg`` runs at 2.5 ns from the same source, rising with every second ``clk_core``
+edge. The constraints create both on their pins with aligned edges and no clock groups, so every path between them is
+timed as a synchronous path of 1.25 ns. The pins may differ by up to 25 ps (doc/interface.rst), which the constraints add
+to the locked uncertainty between the two clocks, for setup and hold alike. Scan shift runs both clocks at 10 ns.
+
+Only the AXI bridge and the ``STATUS`` and ``RESULTS`` registers cross between the domains. The bridge's request and
+acknowledge are each held until the other side has seen them, and a signal from ``clk_core`` to ``clk_cfg`` is held for
+at least two core cycles, so a ``clk_cfg`` edge never samples it in its first core cycle. The ``clk_cfg`` tree is built to
+the ``clk_core`` latency at the bridge registers, so hold across the crossing needs no padding.
+
+Each reset pin passes a two-stage synchronizer in its own domain and then acts synchronously on every register, since
+ASAP7 scan flops have no asynchronous reset. Every clock gate's enable includes its domain's synchronized reset, so every
+gated register takes its reset. The readies and valids of a domain's ports are gated by the synchronizer output directly,
+not through a register. The constraints bound each reset pin by ``set_max_delay`` to its synchronizer.
+
+Every register is a scan flop, and every register group with a common enable is clock-gated through
+``lmus_clock_gate``, whose test enable is ``scan_en``. Synthesis maps the flops to ``DFFHQN``, and the flow swaps them to
+``SDFH`` after the floorplan and stitches 16 chains by location after a first global placement: chains 0 to 14 on
+``clk_core`` and chain 15 on ``clk_cfg``, so no chain crosses a domain and no lockup latch is needed. ``SDFH`` has only an
+inverted output, so every chain inverts. No chain ends on a synchronizer's first stage.
+
+The block is flat, with one sign-off level. Flat timing across a hierarchy therefore does not apply.
+

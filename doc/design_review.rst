@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work, by reviewers who had only the requirements and the plan, and a
+second time by reading the plan against the requirements. Each finding below came with a failing case. The
+specification carries every fix. The last column names the test or run that covers the finding, and the state of that
+test in the current tree is given in the README's status table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The elimination step ran 17 to 19 cycles (22 with one lane) when the next pivot's column pass overlapped the
+       stages that choose that pivot and the diagonal update was booked twice.
+     - serious
+     - The pivot unit is the only writer of the diagonals. The new pivot's column goes through the lanes first and
+       straight into the pivot unit. The step is counted pivot index to pivot index, 15 cycles budgeted, LANES 2 or 3.
+     - assertion in ``lmus_seq`` in every bench run; longest step reported by the step script
+   * - DR-2
+     - A slot change mid-block loaded subbands from three slots, and late blocks were held behind the groups that
+       needed them.
+     - serious
+     - Slot counts in commands and headers, a tag and block-complete flag per bank half, header word written last, a
+       load that waits for its own slot's block, a block held only by the slot it replaces, commands in slot order.
+     - bench run ``slots``
+   * - DR-3
+     - A queued group was scored with the next slot's user identifiers after an early table rewrite, and with reset
+       values after a configuration reset.
+     - serious
+     - Identifiers copied into the queue entry at acceptance, four table slots in the core domain, a write applies to
+       commands accepted after its response.
+     - bench runs ``pool`` and ``cfg_reset``
+   * - DR-4
+     - After a core reset mid-block, a data beat was taken as a header; a result packet cut after two beats ran into the
+       next one.
+     - serious
+     - Start code in the header beat, drop through the next ``gram_last`` on a bad header, flags cleared by the core
+       reset, a partial packet dropped, restart rules in the interface description.
+     - bench runs ``core_reset`` and ``errors``
+   * - DR-5
+     - Queue valid bits behind a clock gate were never clocked during a core reset, so stale groups ran after it, and
+       ``res_valid`` stayed unknown at power-up.
+     - serious
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - four-state reset simulation; bench run ``core_reset`` with commands queued
+   * - DR-6
+     - Registered readies behind the synchronizer accepted up to three beats after the reset pin fell.
+     - serious
+     - A domain is in reset from its synchronizer output; readies and valids are gated by that output directly; the
+       two-edge window is stated.
+     - bench runs ``core_reset`` and ``cfg_reset``, which check every port against the window
+   * - DR-7
+     - A trunk above the tree builder left gated branches unbalanced (84 ps), and each register-file gate spanned all
+       36 slices.
+     - serious
+     - Tree from the pins with a skew bound, clock wires on M5, a rule on the root nets, register-file gates cloned per
+       quarter of the slices, a trunk only as a fallback.
+     - insertion and skew script on the clock-tree and routed databases (not run yet: the flow stops at placement)
+   * - DR-8
+     - A 15 um strip beside the outer banks had 13 um rows with no taps.
+     - serious
+     - An 18 um strip with rows of at least 14 um.
+     - ``signoff run --early`` on the placed DEF in CI, floorplan check script
+   * - DR-9
+     - Pool-table and control flops on a short clk_cfg tree needed 200 to 250 ps of hold padding on 350 bits.
+     - moderate
+     - The crossing is only the bridge and the status registers, and the clk_cfg tree is built to the clk_core latency
+       there.
+     - latency difference in the insertion script, hold buffer count in the run records (after the clock tree)
+   * - DR-10
+     - A 3:2 core with a margin over 1.9 um gives a die outside 1.485 to 1.515.
+     - moderate
+     - The die is 3:2 and the core is inset.
+     - locked ``die_aspect`` goal, floorplan check script
+   * - DR-11
+     - The first pivots of a group reach the rate unit before the last of the previous group.
+     - moderate
+     - Two sets of sums and orders, selected by group parity.
+     - bench run ``workload`` (back-to-back groups, bit-exact)
+   * - DR-12
+     - The kit's SRAM models OR each write into the old word and read X without an enable.
+     - moderate
+     - The project's own whole-word models in every simulation; read data used only the cycle after an enabled read.
+     - bench runs ``slots`` and ``pool``, gate-level simulation
+   * - DR-13
+     - Hold buffers, the tree and the pivot datapath put the block near 54,000 placed cells, not 48,000.
+     - moderate
+     - The first synthesis sets the planned size.
+     - first synthesis count and placed count in the run records
+   * - DR-14
+     - Four banks and three 4 um gaps take 180 um and do not fit a core under about 184 um.
+     - moderate
+     - The gaps shrink to the halos in a shorter core.
+     - macros check in sign-off and the floorplan check script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - After the last slot-0 group, the slot-2 block was accepted into the half while another slot-0 command could still
+       be accepted, so that group read a mixture of two slots or hung the stream.
+     - serious
+     - A half is released only when its slot is closed (a command of a newer slot, or a slot marker, was accepted) and
+       its groups have ended; block-complete is cleared when the new header is accepted.
+     - bench run ``slots``
+   * - SR-2
+     - Rounding a squared column entry to 18 bits lost the cancellation of two weak, correlated users (110 expected, 224
+       kept).
+     - serious
+     - The diagonal update uses the scaled column, d - Re(l conj(c)), with 17 fractional bits in l.
+     - model test ``weak_pair``; bench run ``errors`` (case ``weak_pair``)
+   * - SR-3
+     - A dropped Gram block left its groups waiting forever, the next slot's header was held behind them, and both
+       streams stopped until a core reset.
+     - serious
+     - A group whose block is missing once a newer slot's header has been seen ends with a ``missing_block`` error
+       result, and traffic goes on.
+     - bench run ``errors``
+   * - SR-4
+     - Skew between the two clock pins (clk_cfg 40 ps after clk_core) breaks hold on the crossing, which block timing
+       does not see.
+     - moderate
+     - The interface description limits the pin-to-pin skew to 25 ps, and the constraints add it as inter-clock
+       uncertainty in both directions for setup and hold.
+     - the ``func`` constraints, timed at placement and at sign-off
+   * - SR-5
+     - With 2-bit slot numbers, slot 3 after slot 0 was rejected as old, and a late block deadlocked behind a
+       queued group of the same half.
+     - serious
+     - 16-bit slot counts with a modulo compare (newer when the difference lies in 1 to 32767).
+     - model test of the compare at the wrap; bench run ``slots`` (gap and wrap)
+   * - SR-6
+     - An error result, or a short group's result, could leave before an older group's, and nothing identified the
+       command.
+     - moderate
+     - Every command, errors included, returns one result in command order, carrying the command's tag and slot.
+     - bench run ``errors`` (long group, malformed command, short group)
