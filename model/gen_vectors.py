@@ -5,7 +5,7 @@ from pathlib import Path
 
 import numpy as np
 
-from lmus_model import (ENTRIES, POOL_SIZE, START_CODE, SUBBANDS, block_beats, command_word, pool_entry,
+from lmus_model import (POOL_SIZE, START_CODE, SUBBANDS, block_beats, command_word, pool_entry,
                         read_case, run_case, subband)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"

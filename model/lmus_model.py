@@ -2,7 +2,6 @@ import argparse
 import math
 import random
 import sys
-from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -172,6 +171,7 @@ def eliminate(diag, off, events=None):
             if i < p:
                 column[i] = off[(i, p)]
             else:
+                # the conjugate saturates as in the loader, so an imaginary part of -131072 reads as 131071
                 re, im = off[(p, i)]
                 column[i] = (re, negate(im, events))
             scaled[i] = tuple(scale(part, m, s, events) for part in column[i])
@@ -188,13 +188,13 @@ def eliminate(diag, off, events=None):
             l_re, l_im = scaled[i]
             for j in remaining[a + 1:]:
                 c_re, c_im = column[j]
-                a_re, a_im = off[(i, j)] if i < j else off[(j, i)]
+                a_re, a_im = off[(i, j)]
                 raw_re = a_re - product(l_re, c_re, events) - product(l_im, c_im, events)
                 raw_im = a_im - product(l_im, c_re, events) + product(l_re, c_im, events)
                 kept = (sat18(raw_re), sat18(raw_im))
                 note(events, "entry_sat", raw_re, kept[0])
                 note(events, "entry_sat", raw_im, kept[1])
-                off[(min(i, j), max(i, j))] = kept
+                off[(i, j)] = kept
     return order, pivots
 
 

@@ -12,7 +12,7 @@ from lmus_model import (LOG_FRAC, RECIP_SEED, Command, Deadlock, block_beats, co
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
-def pool_matrix(values, size=16):
+def pool_matrix(values):
     entries = [(0, 0)] * 136
     for (i, j), value in values.items():
         entries[pool_entry(i, j)] = value
