@@ -192,7 +192,7 @@ behind slot ``s - 1``.
 
 A command is malformed when ``n > 8``, the reserved field is not 0, or two of its first ``n`` indices are equal. A command
 is old when its slot is older than the slot of the last command accepted since the core reset. Both kinds return an
-error result and are otherwise ignored (an old command closes nothing).
+error result and are otherwise ignored (an old command closes nothing). A command can be both, and then carries both flags.
 
 At acceptance the block copies the eight-bit user identifiers of the ``n`` pool indices out of the pool table of slot
 ``s mod 4``. A later change of the table does not affect the command.

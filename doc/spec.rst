@@ -53,7 +53,7 @@ Formats
      - two's complement, 17 fractional bits (Q1.17)
    * - reciprocal mantissa ``m``
      - 18
-     - unsigned, 17 fractional bits, value in (0.5, 1]
+     - unsigned, 17 fractional bits, value in [0.5, 1]
    * - reciprocal exponent ``s``
      - 5
      - unsigned, 0 to 16
@@ -98,7 +98,7 @@ Elimination runs ``n`` steps on the set ``R`` of remaining positions, which star
    ``T[k] = floor((2^26 + D) / (2 D))``, ``D = 257 + 2k``. One Newton step follows:
    ``t = rhe(x y0, 17)``, ``u = 2^18 - t``, ``m = min(rhe(y0 u, 17), 2^17)``. Then 1/d_p is close to
    ``m 2^(-17-s)``.
-3. Column. For every ``i`` in ``R``, ``c_i = A[i][p]``, read as ``conj(A[p][i])`` where ``p < i``. The scaled column
+3. Column. For every ``i`` in ``R``, ``c_i = A[i][p]``, read as ``conj(A[p][i])`` where ``p < i``; that conjugate saturates, so an imaginary part of -131072 reads as 131071. The scaled column
    is ``l_i = sat18(rhe(c_i m, s))`` for the real and the imaginary part alike, so that ``l_i`` is close to
    ``c_i / d_p`` in Q1.17.
 4. Diagonals. For every ``i`` in ``R``: ``d_i = sat18(d_i - P(l_i.re, c_i.re) - P(l_i.im, c_i.im))``, with
