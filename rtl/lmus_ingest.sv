@@ -115,6 +115,8 @@ module lmus_ingest (
     endcase
   end
 
+  // a header is checked while it waits on the stream and taken only once accepted or dropped,
+  // so a held header keeps gram_ready low
   assign capture     = state_q == WAIT_HEADER && gram_valid;
   assign header_take = state_q == ACCEPT && gram_valid;
   assign beat_take   = state_q == DATA && gram_valid && gram_ready;
