@@ -1,0 +1,47 @@
+include = "signoff/lmus.limits.toml"
+design = "design.json"
+
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/lmus/synth/lmus.v"
+def = "build/lmus/final/lmus.def"
+gds = "build/lmus/final/lmus.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories, simulated with whole-word models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and the chains are stitched by location after global placement, so scan_out is tied low and scan_in is unread until then"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous pin, taken into the clk_core domain by the two-stage synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous pin, taken into the clk_cfg domain by the two-stage synchronizer u_cfg_reset"
