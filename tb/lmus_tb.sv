@@ -295,8 +295,8 @@ module lmus_tb;
              gram_count, cmd_count, switch_index, figure_groups, case_status);
   endtask
 
-  // The header rules of the interface description that do not depend on timing: start code, sigma^2 and a
-  // repeated or stale slot in the half. An accepted header updates the tag of its half.
+  // Only the header faults that do not depend on timing are tracked here (start code, sigma^2, a repeated or
+  // stale slot in its half), so a held header counts once it is taken.
   function automatic bit header_bad(input logic [127:0] beat, input bit live);
     int half;
     logic [15:0] slot;
@@ -328,6 +328,7 @@ module lmus_tb;
   int res_ready_pct = 100;
   int res_stall_pct = 0;
   int slot_pause_max = 0;
+  int pause_after_header = 0;
   int gram_prefix = 0;
   bit marker_pending = 1'b0;
   logic [63:0] marker_command = '0;
@@ -343,6 +344,10 @@ module lmus_tb;
   int gram_block_beat = 0;
   int gram_blocks = 0;
   int gram_bad_headers = 0;
+  bit block_good = 1'b0;
+  logic [2:0] block_subband = '0;
+  logic [15:0] block_slot = '0;
+  logic [7:0] slot_blocks [logic [15:0]];
 
   // result positions
   int res_beat = 0;
@@ -358,6 +363,8 @@ module lmus_tb;
   bit res_waiting = 1'b0;
   logic [64:0] res_held = '0;
   longint last_progress = 0;
+  longint first_gram_cycle = -1;
+  longint first_cmd_cycle = -1;
   longint cycle_limit = 600000;
 
   // reset windows, in edges of each domain
@@ -402,6 +409,10 @@ module lmus_tb;
       end
       if (!gram_run || gram_index >= gram_count + gram_prefix)
         continue;
+      if (pause_after_header > 0 && first_gram_cycle >= 0) begin
+        gram_wait = pause_after_header;
+        pause_after_header = 0;
+      end
       if (gram_wait > 0) begin
         gram_wait--;
         continue;
@@ -552,16 +563,27 @@ module lmus_tb;
     if (gram_valid && gram_ready) begin
       beat = {gram_last, gram_data};
       gram_fired = 1'b1;
+      if (first_gram_cycle < 0)
+        first_gram_cycle = core_cycle;
       last_progress = core_cycle;
-      if (gram_block_beat == 0 && header_bad(beat[127:0], 1'b1)) begin
-        gram_bad_headers++;
-        status_expect[0] = 1'b1;
-        if (kind_seen_cycle[0] < 0)
-          kind_seen_cycle[0] = core_cycle;
+      if (gram_block_beat == 0) begin
+        block_good = !header_bad(beat[127:0], 1'b1);
+        block_subband = beat[18:16];
+        block_slot = beat[55:40];
+        if (!block_good) begin
+          gram_bad_headers++;
+          status_expect[0] = 1'b1;
+          if (kind_seen_cycle[0] < 0)
+            kind_seen_cycle[0] = core_cycle;
+        end
       end
       gram_block_beat = beat[128] ? 0 : gram_block_beat + 1;
-      if (beat[128])
+      if (beat[128]) begin
         gram_blocks++;
+        if (block_good)
+          slot_blocks[block_slot] = (slot_blocks.exists(block_slot) ? slot_blocks[block_slot] : 8'h00) |
+                                    (8'h01 << block_subband);
+      end
       gram_index++;
     end
 
@@ -569,6 +591,8 @@ module lmus_tb;
       cmd_fired = 1'b1;
       last_progress = core_cycle;
       cmd_accepted++;
+      if (first_cmd_cycle < 0)
+        first_cmd_cycle = core_cycle;
       if (cmd_offer_marker)
         marker_pending = 1'b0;
       else
@@ -609,6 +633,10 @@ module lmus_tb;
     end
     if (packet_beat == 0 && !marker_expected) begin
       flags = res_data[30:28];
+      if (res_data[27:24] != 4'd0 && flags == 3'b000 &&
+          !(slot_blocks.exists(res_data[15:0]) && slot_blocks[res_data[15:0]] == 8'hFF))
+        fail($sformatf("result of group tag %02h (slot %0d) out before every block of its slot was sent",
+                       res_data[23:16], res_data[15:0]));
       for (int k = 0; k < 3; k++) begin
         if (flags[k] && kind_seen_cycle[k + 1] < 0)
           kind_seen_cycle[k + 1] = core_cycle;
@@ -872,6 +900,9 @@ module lmus_tb;
     end
     for (int k = 0; k < 4; k++)
       kind_seen_cycle[k] = -1;
+    first_gram_cycle = -1;
+    first_cmd_cycle = -1;
+    slot_blocks.delete();
   endtask
 
   task automatic set_pace(input int gram_gap, input int cmd_gap, input int ready_pct, input int stall_pct,
@@ -1229,6 +1260,8 @@ module lmus_tb;
 
     // first cycle after the reset: a header, a slot marker, a table write
     clear_stream_state();
+    gram_index = gram_prefix;
+    pause_after_header = 1500;
     offer_all = 1'b0;
     gram_valid = 1'b0;
     cmd_valid = 1'b0;
@@ -1245,6 +1278,8 @@ module lmus_tb;
     at_control();
     if (marker_pending)
       fail("slot marker offered in the first cycle after the core reset not taken");
+    $display("after the core reset the first header was taken at edge %0d and the marker at edge %0d (reset over at %0d)",
+             first_gram_cycle + 1, first_cmd_cycle + 1, core_rise + 2);
     cmd_hold = 1'b0;
   endtask
 
@@ -1252,12 +1287,17 @@ module lmus_tb;
     set_pace(0, 0, 100, 0, 0);
     load_case("reset");
     write_tables();
+    make_bad_block();
+    gram_prefix = BAD_BLOCK_BEATS;
     start_streams();
+    while (gram_index <= BAD_BLOCK_BEATS + 8)
+      at_control();
+    expect_read(ADDR_STATUS, OKAY, 32'h1, 32'h1);
 
     // in mid-block, some way into the stream
-    while (!(gram_blocks >= 3 && gram_block_beat == 17)) begin
+    while (!(gram_blocks >= 4 && gram_block_beat == 17)) begin
       at_control();
-      if (gram_index >= gram_count)
+      if (gram_index >= gram_count + gram_prefix)
         fail("reset case too short for a reset in mid-block");
     end
     pull_core_reset("in mid-block");
