@@ -351,23 +351,23 @@ module lmus_pivot #(
     assign high_hit = pair[2:0] == own;
     assign negated  = result[l][35:18] == 18'h20000 ? 18'h1FFFF : 18'(-signed'(result[l][35:18]));
 
-    assign capture_hit[l]      = result_valid[l] && active[owner] && !step_cycle[owner][3]
+    assign capture_hit[l]      = result_valid[l] && active[owner] && step_cycle[owner] <= 4'd8
                               && (low_hit || high_hit);
     assign capture_context[l]  = owner;
     assign capture_position[l] = low_hit ? pair[2:0] : pair[5:3];
     assign capture_data[l]     = low_hit ? {negated, result[l][17:0]} : result[l];
   end
 
-  // two captured entries a cycle go to scaling in step cycles 5 to 8
+  // two captured entries a cycle go to scaling in step cycles 6 to 9
   logic       pick_context;
   logic       pick_go;
   logic [7:0] pick_ready;
   logic [1:0] pick_valid;
   logic [1:0][2:0] pick_position;
 
-  assign pick_context = active[1] && step_cycle[1] >= 4'd5 && step_cycle[1] <= 4'd8;
-  assign pick_go      = active[pick_context] && step_cycle[pick_context] >= 4'd5
-                     && step_cycle[pick_context] <= 4'd8;
+  assign pick_context = active[1] && step_cycle[1] >= 4'd6 && step_cycle[1] <= 4'd9;
+  assign pick_go      = active[pick_context] && step_cycle[pick_context] >= 4'd6
+                     && step_cycle[pick_context] <= 4'd9;
   assign pick_ready   = captured_q[pick_context] & ~picked_q[pick_context];
 
   always_comb begin
@@ -631,10 +631,10 @@ module lmus_pivot #(
                                      - 38'(update_carry_q[1]));
   end
 
-  // every remaining position is picked for scaling by step cycle 9
+  // every remaining position is picked for scaling by step cycle 10
   for (genvar c = 0; c < 2; c++) begin : g_check
     assert property (@(posedge clk) disable iff (core_rst)
-      active[c] && !starting[c] && step_cycle[c] == 4'd9 |-> picked_q[c] == remain[c]);
+      active[c] && !starting[c] && step_cycle[c] == 4'd10 |-> picked_q[c] == remain[c]);
   end
 
 endmodule

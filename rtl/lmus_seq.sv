@@ -671,59 +671,101 @@ module lmus_seq #(
     end
   end
 
-  // lane issue: column entries of a context in its first four step cycles, then the context nearer its
-  // deadline at step cycle 11, then the other
+  // lane issue over two cycles: the candidates of four classes are registered from the state (column entries
+  // of a context in step cycles 1 to 4, then the context nearer its deadline at step cycle 11, then the other),
+  // and the picks of one cycle are masked out of the candidates of the next, which were formed before them
   logic [1:0][27:0] todo;
   logic [1:0]       read;
   logic [1:0]       parity;
-  logic [1:0][27:0] column;
   logic [1:0][27:0] high;
   logic [1:0][27:0] low;
   logic             urgent;
-  logic [127:0]     wanted;
   logic [1:0][27:0] issued;
   logic [1:0][27:0] completed;
 
-  logic [LANES-1:0]      pick_valid;
-  logic [LANES-1:0]      pick_context;
-  logic [LANES-1:0][4:0] pick_pair;
-
   for (genvar c = 0; c < 2; c++) begin : g_issue_view
-    logic first_step;
+    logic       first_step;
+    logic [3:0] next_cycle;
+    logic [27:0] ready;
 
     assign first_step = pivot_event[c] && state_q[c] == START;
     assign todo[c]    = todo_q[c] | (first_step ? pairs_with(pivot[c], remain_q[c]) : 28'd0);
     assign read[c]    = first_q[c] || first_step;
     assign parity[c]  = first_step ? 1'b1 : level_q[c];
-    assign column[c]  = pairs_with(pivot[c], remain_q[c]);
-    assign high[c]    = busy[c] && step_cycle[c] <= 4'd3 ? todo[c] & column[c] & ~pend_q[c] : 28'd0;
-    assign low[c]     = todo[c] & ~pend_q[c] & ~high[c];
+    assign next_cycle = step_cycle[c] + 4'd1;
+    assign ready      = todo[c] & ~pend_q[c];
+    assign high[c]    = busy[c] && next_cycle >= 4'd1 && next_cycle <= 4'd4
+                      ? ready & pairs_with(pivot[c], remain_q[c]) : 28'd0;
+    assign low[c]     = ready & ~high[c];
   end
 
-  assign urgent = busy[1] && step_cycle[1] >= 4'd4 && step_cycle[1] <= 4'd11;
-  assign wanted = {4'd0, low[!urgent], 4'd0, low[urgent], 4'd0, high[1], 4'd0, high[0]};
+  assign urgent = busy[1] && step_cycle[1] >= 4'd3 && step_cycle[1] <= 4'd10;
+
+  logic [3:0][27:0] class_q;
+  logic [3:0]       class_context_q;
+  logic [1:0]       class_parity_q;
+  logic [1:0]       class_read_q;
+  logic [1:0][27:0] issued_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      class_q  <= '0;
+      issued_q <= '0;
+    end else begin
+      class_q  <= {low[!urgent], low[urgent], high[1], high[0]};
+      issued_q <= issued;
+    end
+    class_context_q <= {!urgent, urgent, 2'b10};
+    class_parity_q  <= parity;
+    class_read_q    <= read;
+  end
+
+  // up to LANES picks in each class, then the first LANES over the classes in order
+  logic [4*LANES-1:0]      slot_valid;
+  logic [4*LANES-1:0]      slot_context;
+  logic [4*LANES-1:0][4:0] slot_pair;
+  logic [LANES-1:0]        pick_valid;
+  logic [LANES-1:0]        pick_context;
+  logic [LANES-1:0][4:0]   pick_pair;
 
   always_comb begin
-    logic [127:0] left;
-    left   = wanted;
+    for (int g = 0; g < 4; g++) begin
+      logic [27:0] left;
+      left = class_q[g] & ~issued_q[class_context_q[g]];
+      for (int k = 0; k < LANES; k++) begin
+        slot_valid[g*LANES+k]   = 1'b0;
+        slot_context[g*LANES+k] = class_context_q[g];
+        slot_pair[g*LANES+k]    = 5'd0;
+        for (int b = 27; b >= 0; b--)
+          if (left[b]) begin
+            slot_valid[g*LANES+k] = 1'b1;
+            slot_pair[g*LANES+k]  = 5'(b);
+          end
+        if (slot_valid[g*LANES+k])
+          left[slot_pair[g*LANES+k]] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [4*LANES-1:0] left;
+    left   = slot_valid;
     issued = '0;
     for (int k = 0; k < LANES; k++) begin
-      logic [6:0] index;
-      pick_valid[k] = 1'b0;
-      index         = 7'd0;
-      for (int b = 127; b >= 0; b--)
-        if (left[b]) begin
+      int taken;
+      taken           = 0;
+      pick_valid[k]   = 1'b0;
+      for (int s = 4 * LANES - 1; s >= 0; s--)
+        if (left[s]) begin
           pick_valid[k] = 1'b1;
-          index         = 7'(b);
+          taken         = s;
         end
-      if (pick_valid[k])
-        left[index] = 1'b0;
-      pick_pair[k]    = index[4:0];
-      pick_context[k] = index[6:5] == 2'd0 ? 1'b0
-                      : index[6:5] == 2'd1 ? 1'b1
-                      : index[6:5] == 2'd2 ? urgent : !urgent;
-      if (pick_valid[k])
+      pick_context[k] = slot_context[taken];
+      pick_pair[k]    = slot_pair[taken];
+      if (pick_valid[k]) begin
+        left[taken] = 1'b0;
         issued[pick_context[k]][pick_pair[k]] = 1'b1;
+      end
     end
   end
 
@@ -747,8 +789,8 @@ module lmus_seq #(
       issue_valid_q <= pick_valid;
     for (int k = 0; k < LANES; k++) begin
       issue_context_q[k] <= pick_context[k];
-      issue_parity_q[k]  <= parity[pick_context[k]];
-      issue_read_q[k]    <= read[pick_context[k]];
+      issue_parity_q[k]  <= class_parity_q[pick_context[k]];
+      issue_read_q[k]    <= class_read_q[pick_context[k]];
       issue_pair_q[k]    <= pick_pair[k];
     end
   end
