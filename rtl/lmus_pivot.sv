@@ -59,13 +59,11 @@ module lmus_pivot #(
   // sat18(rhe(v, s)) for a shift of 0 to 16
   function automatic logic [17:0] scale_round(input logic signed [36:0] product, input logic [4:0] shift);
     logic signed [36:0] quotient;
-    logic [36:0]        below;
+    logic [36:0]        half;
     logic               carry;
-    quotient = product >>> shift;
-    below    = (37'd1 << shift) - 37'd1;
-    carry    = 1'b0;
-    if (shift != 5'd0)
-      carry = product[6'(shift) - 6'd1] && (|(product & (below >> 1)) || quotient[0]);
+    quotient    = product >>> shift;
+    half        = (37'd1 << shift) >> 1;
+    carry       = |(product & half) && (|(product & (half - 37'd1)) || quotient[0]);
     scale_round = saturate(38'(quotient) + 38'(carry));
   endfunction
 
@@ -183,9 +181,9 @@ module lmus_pivot #(
   logic [17:0] pivot_value_q;
   logic [1:0][2:0] pivot_q;
   logic [1:0]  parity_q;
-  logic [17:0] recip_x_q;
-  logic [4:0]  recip_shift_q;
-  logic        recip_positive_q;
+  logic [17:0] reciprocal_x_q;
+  logic [4:0]  reciprocal_shift_q;
+  logic        reciprocal_positive_q;
   logic        winner_clk;
 
   lmus_clock_gate u_winner_gate (
@@ -212,9 +210,9 @@ module lmus_pivot #(
   always_ff @(posedge winner_clk) begin
     pivot_context_q  <= half_context_q;
     pivot_value_q    <= winner_value;
-    recip_x_q        <= winner_normal[17:0];
-    recip_shift_q    <= winner_normal[22:18];
-    recip_positive_q <= !winner_value[17] && |winner_value[16:0];
+    reciprocal_x_q        <= winner_normal[17:0];
+    reciprocal_shift_q    <= winner_normal[22:18];
+    reciprocal_positive_q <= !winner_value[17] && |winner_value[16:0];
   end
 
   assign pivot         = pivot_q;
@@ -234,10 +232,10 @@ module lmus_pivot #(
       seed_valid_q <= 1'b0;
     else
       seed_valid_q <= pivot_valid_q;
-    seed_q          <= lmus_tables_pkg::recip_seed(recip_x_q[16:10]);
-    seed_x_q        <= recip_x_q;
-    seed_shift_q    <= recip_shift_q;
-    seed_positive_q <= recip_positive_q;
+    seed_q          <= lmus_tables_pkg::recip_seed(reciprocal_x_q[16:10]);
+    seed_x_q        <= reciprocal_x_q;
+    seed_shift_q    <= reciprocal_shift_q;
+    seed_positive_q <= reciprocal_positive_q;
   end
 
   logic [34:0] first_product;

@@ -56,7 +56,7 @@ module lmus_regfile #(
     return 7 * k - k * (k - 1) / 2 + m - k - 1;
   endfunction
 
-  logic [35:0] pair_word [2][28];
+  logic [35:0] pair_word [2][32];
 
   for (genvar c = 0; c < 2; c++) begin : g_context
     for (genvar e = 0; e < 36; e++) begin : g_entry
@@ -140,6 +140,13 @@ module lmus_regfile #(
 
         assign pair_word[c][O] = {g_quarter[3].word_q, g_quarter[2].word_q, g_quarter[1].word_q, g_quarter[0].word_q};
       end
+    end
+  end
+
+  // pair indices 28 to 31 are never issued
+  for (genvar c = 0; c < 2; c++) begin : g_unused
+    for (genvar o = 28; o < 32; o++) begin : g_pair
+      assign pair_word[c][o] = 36'd0;
     end
   end
 

@@ -334,7 +334,7 @@ module lmus_seq #(
   logic [7:0]  remain_q [2];
   logic [2:0]  step_q [2];
   logic [27:0] todo_q [2];
-  logic [27:0] pend_q [2];
+  logic [27:0] pending_q [2];
   logic [1:0]  level_q;
   logic [1:0]  first_q;
   logic [3:0]  frame_q;
@@ -693,7 +693,7 @@ module lmus_seq #(
     assign read[c]    = first_q[c] || first_step;
     assign parity[c]  = first_step ? 1'b1 : level_q[c];
     assign next_cycle = step_cycle[c] + 4'd1;
-    assign ready      = todo[c] & ~pend_q[c];
+    assign ready      = todo[c] & ~pending_q[c];
     assign high[c]    = busy[c] && next_cycle >= 4'd1 && next_cycle <= 4'd4
                       ? ready & pairs_with(pivot[c], remain_q[c]) : 28'd0;
     assign low[c]     = ready & ~high[c];
@@ -830,7 +830,7 @@ module lmus_seq #(
         remain_q[c]      <= 8'd0;
         step_q[c]        <= 3'd0;
         todo_q[c]        <= 28'd0;
-        pend_q[c]        <= 28'd0;
+        pending_q[c]        <= 28'd0;
         level_q[c]       <= 1'b0;
         first_q[c]       <= 1'b0;
       end else begin
@@ -850,7 +850,7 @@ module lmus_seq #(
         end
 
         todo_q[c] <= todo[c] & ~issued[c];
-        pend_q[c] <= (pend_q[c] | issued[c]) & ~completed[c];
+        pending_q[c] <= (pending_q[c] | issued[c]) & ~completed[c];
 
         if (pivot_event[c]) begin
           remain_q[c] <= remain_after;
@@ -884,7 +884,7 @@ module lmus_seq #(
     assert property (@(posedge clk) disable iff (core_rst)
       state_q[c] == RUN |-> cycles_q < 5'd16);
     assert property (@(posedge clk) disable iff (core_rst)
-      state_q[c] == IDLE |-> todo_q[c] == 28'd0 && pend_q[c] == 28'd0);
+      state_q[c] == IDLE |-> todo_q[c] == 28'd0 && pending_q[c] == 28'd0);
   end
 
   // slot release for a held header
