@@ -1,0 +1,15 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+PNR_RUN = $(PNR_TOOL) -exit
+EQUIV_RUN = bash tools/eqcheck.sh
+
+# an SDC line that names nothing is only a warning in both tools, so their logs are searched for it
+UNMATCHED_MESSAGES = -e 'not found' -e 'does nothing'
+
+# the simulator in four states for the own checks, gate-level runs without timing
+SIM_RUN = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps
+SIM_NETLIST_OPTIONS = -nospecify
