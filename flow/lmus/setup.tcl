@@ -1,0 +1,84 @@
+set design_top lmus
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# cell flavors, the first gives flops, clock gates and clock buffers
+set vt_flavors {LVT RVT SLVT}
+set vt_tags {L R SL}
+set primary_tag [lindex $vt_tags 0]
+
+# views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set macro_cells {fakeram_256x64 fakeram7_256x32}
+set macro_lefs [lmap cell $macro_cells { file join $platform_dir lef $cell.lef }]
+set macro_libs [lmap cell $macro_cells { file join $platform_dir lib NLDM $cell.lib }]
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt $::vt_flavors {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            lappend libs [lindex [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+        }
+    }
+    concat $libs $::macro_libs
+}
+set slow_libs [corner_libs SS]
+
+# cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and flops of the other flavors would mix Vt at the clock pins
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF* DFFASR*}
+foreach tag [lrange $vt_tags 1 end] {
+    lappend dont_use_cells DFFHQN*_$tag
+}
+
+# constraints
+set mode_sdc [dict create func constraints/func.sdc shift constraints/shift.sdc]
+set flow_mode func
+
+# floorplan
+set start_utilization 0.54
+set die_aspect 1.5
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+set macro_halo 2.0
+set east_strip 18.0
+set bank_gap 4.0
+set bank_edge_clearance 3.0
+set bank_cell fakeram_256x64
+set bank_name_pattern {u_bank}
+set table_cell fakeram7_256x32
+set tap_cell TAPCELL_ASAP7_75t_$primary_tag
+set tap_distance 25
+set pin_corner_reach 20.0
+set pin_hor_layer M4
+set pin_ver_layer M5
+set signal_layers M2-M7
+set place_density 0.65
+set pdn_strap_width 1.6
+set pdn_strap_pitch 10.8
+
+# scan
+set core_chains 15
+set cfg_chains 1
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_out_buffer BUFx2_ASAP7_75t_$primary_tag
+set synchronizer_first_stage {*.sync_q*}
+
+# slices: each rule is a name pattern, the fields that it captures and the slice (bit of the 36-bit entry) from them
+set regfile_rule {
+    {u_regfile\.g_context\[(\d+)\]\.g_entry\[(\d+)\]\.g_\w+\.g_quarter\[(\d+)\]\.word_q\[(\d+)\]}
+    {context entry quarter index}
+    {9 * $quarter + $index}
+}
+set lane_rules {
+    {{u_lane(\d+)\.(\w+)_(re|im)_q\[(\d+)\]} {lane register part index} {$index + ($part eq "im" ? 18 : 0)}}
+    {{u_lane(\d+)\.(quotient)_q\[(\d+)\]\[(\d+)\]} {lane register term index} {$index + ($term >= 2 ? 18 : 0)}}
+}
+set slice_count 36
+set slice_pitch 1.62
+set slice_rows_per_entry 2
+set loader_room 8.0
+
+# threads
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
