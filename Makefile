@@ -1,0 +1,102 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+
+THREADS ?= 8
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES := func shift
+
+export THREADS
+export DESIGN_SETUP := flow/lmus/setup.tcl
+export DESIGN_DIR := flow/lmus
+
+FLOW_LIB := flow/lib/read.tcl flow/lib/rc.tcl
+DESIGN_SCRIPTS := $(wildcard flow/lmus/*.tcl)
+SDC := constraints/func.sdc constraints/shift.sdc
+
+.PHONY: all synth floorplan gplace place ci-flow eqcheck early check-floorplan test-check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# a stage reruns only when the checksum of its inputs changes
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(BUILD)/synth.sum: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(DESIGN_SETUP) constraints/func.sdc
+$(BUILD)/synth/lmus.v: $(BUILD)/synth.sum
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+synth: $(BUILD)/synth/lmus.v
+
+# floorplan: die, macros, taps, grid, pins, scan flops and slices
+$(BUILD)/floorplan.sum: $(BUILD)/synth/lmus.v flow/lib/floorplan.tcl $(FLOW_LIB) $(DESIGN_SCRIPTS) $(SDC) tools/tools.mk
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan.sum
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST=$(BUILD)/synth/lmus.v $(PNR_RUN) flow/lib/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	    || (tail -30 $(@D)/floorplan.log; exit 1)
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+# global placement and scan chains
+$(BUILD)/gplace.sum: $(BUILD)/floorplan/floorplan.odb flow/lib/gplace.tcl $(FLOW_LIB) $(DESIGN_SCRIPTS) $(SDC) tools/tools.mk
+$(BUILD)/gplace/gplace.odb: $(BUILD)/gplace.sum
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/floorplan/floorplan.odb $(PNR_RUN) flow/lib/gplace.tcl > $(@D)/gplace.log 2>&1 \
+	    || (tail -30 $(@D)/gplace.log; exit 1)
+gplace: $(BUILD)/gplace/gplace.odb
+
+# detailed placement and repair at the slow corner
+$(BUILD)/place.sum: $(BUILD)/gplace/gplace.odb flow/lib/place.tcl $(FLOW_LIB) $(DESIGN_SCRIPTS) $(SDC) tools/tools.mk
+$(BUILD)/place/place.odb: $(BUILD)/place.sum
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/gplace/gplace.odb $(PNR_RUN) flow/lib/place.tcl > $(@D)/place.log 2>&1 \
+	    || (tail -30 $(@D)/place.log; exit 1)
+
+# slack per mode
+$(BUILD)/place/timing_%.rpt: $(BUILD)/place/place.odb flow/lib/report.tcl
+	STAGE_DIR=$(@D) PREVIOUS_DB=$< MODE=$* $(PNR_RUN) flow/lib/report.tcl > $(@D)/timing_$*.log 2>&1 \
+	    || (tail -30 $(@D)/timing_$*.log; exit 1)
+place: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
+	@grep -h "^mode" $^
+
+# continuous integration: constraints, placement and grid after global placement
+$(BUILD)/gplace/checks_%.log: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
+	STAGE_DIR=$(@D) PREVIOUS_DB=$< MODE=$* $(PNR_RUN) flow/lib/checks.tcl > $@.new 2>&1 || (cat $@.new; exit 1)
+	@if grep -n $(UNMATCHED_MESSAGES) $@.new $(BUILD)/floorplan/floorplan.log $(BUILD)/gplace/gplace.log; then \
+	    echo "a constraint matches nothing"; exit 1; fi
+	@mv $@.new $@
+ci-flow: $(foreach mode,$(MODES),$(BUILD)/gplace/checks_$(mode).log) check-floorplan
+
+# equivalence of the last netlist of that flow with the RTL
+eqcheck: $(BUILD)/gplace/gplace.odb
+	BUILD=$(BUILD) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
+
+# early sign-off on the placed layout
+early: $(BUILD)/gplace/gplace.odb
+	signoff run signoff/lmus.toml --early $(BUILD)/gplace/gplace.def
+
+# floorplan and scan targets
+check-floorplan: $(BUILD)/gplace/gplace.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/gplace/gplace.def --setup $(DESIGN_SETUP)
+
+# the check must fail on a bank turned into the other column's orientation, and only on that item
+CASE := tests/cases/turned_macro
+test-check-floorplan:
+	@mkdir -p $(BUILD)/test
+	python3 $(CASE)/generate.py --turn 5 $(BUILD)/test/turned_macro.def
+	cmp $(CASE)/turned_macro.def $(BUILD)/test/turned_macro.def
+	python3 $(CASE)/generate.py $(BUILD)/test/upright.def
+	! python3 scripts/check_floorplan.py --def $(CASE)/turned_macro.def --setup $(DESIGN_SETUP) > $(BUILD)/test/turned_macro.txt
+	grep -q "^FAIL macro_orientation: bank 5" $(BUILD)/test/turned_macro.txt
+	-python3 scripts/check_floorplan.py --def $(BUILD)/test/upright.def --setup $(DESIGN_SETUP) > $(BUILD)/test/upright.txt
+	grep -q "^PASS macro_orientation" $(BUILD)/test/upright.txt
+	diff <(grep "^[PF]A" $(BUILD)/test/turned_macro.txt | grep -v macro_orientation | cut -d: -f1) \
+	    <(grep "^[PF]A" $(BUILD)/test/upright.txt | grep -v macro_orientation | cut -d: -f1)
+	@echo "the floorplan check fails on the turned bank"
+
+clean-flow:
+	rm -rf $(BUILD)
