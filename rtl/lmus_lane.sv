@@ -14,7 +14,7 @@ module lmus_lane (
   output logic [35:0] result
 );
 
-  // product term sat18(rhe(a b, 17)), split into a truncated quotient and its rounding carry
+  // product term with its rounding carry
   function automatic logic [18:0] product_term(input logic signed [17:0] a, input logic signed [17:0] b);
     logic signed [34:0] product;
     logic               carry;
@@ -101,7 +101,7 @@ module lmus_lane (
     end
   end
 
-  // a - l conj(c), each product rounded by its carry, one saturation at the end
+  // a - l conj(c), saturated once
   logic signed [20:0] sum_re;
   logic signed [20:0] sum_im;
   logic [17:0]        result_re;

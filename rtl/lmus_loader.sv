@@ -32,12 +32,12 @@ module lmus_loader (
 
   localparam logic [6:0] HEADER_WORD = 7'd127;
 
-  // first pool entry of row i of the upper triangle
+  // pool row base
   function automatic logic [7:0] row_base(input logic [3:0] i);
     return 8'(16 * int'(i) - int'(i) * (int'(i) - 1) / 2);
   endfunction
 
-  // request state: the header first, then (k, m) for k <= m < n in row-major order
+  // request sequence, header first
   logic        busy_q;
   logic        header_q;
   logic        context_q;
@@ -104,7 +104,7 @@ module lmus_loader (
     end
   end
 
-  // bank request, registered next to the bank pins
+  // bank request
   logic       read_valid_q;
   logic [2:0] read_bank_q;
   logic [7:0] read_addr_q;
@@ -141,7 +141,7 @@ module lmus_loader (
     read_entry_q     <= 6'(8 * int'(row_q) - int'(row_q) * (int'(row_q) - 1) / 2 + int'(column_q) - int'(row_q));
   end
 
-  // a loader read wins over an ingest write to the same bank
+  // loader reads win over ingest writes
   logic read_hit_write;
 
   assign read_hit_write = read_valid_q && read_bank_q == wr_bank;
@@ -160,7 +160,7 @@ module lmus_loader (
     assign bank_addr[8*b +: 8] = read_here ? read_addr_q : wr_addr;
   end
 
-  // read data come back in the cycle after the request
+  // returned data
   logic       return_valid_q;
   logic [2:0] return_bank_q;
   logic       return_header_q;
@@ -230,7 +230,7 @@ module lmus_loader (
     data_q           <= return_header_q ? {16'd0, word[39:24]} : return_high_q ? word[63:32] : word[31:0];
   end
 
-  // 16 to 18 bits: doubled, conjugated where the pool order is reversed, diagonal loaded with sigma^2
+  // conversion to working entries
   logic [17:0] s2_q;
   logic [17:0] real_part;
   logic [17:0] imag_part;

@@ -44,7 +44,7 @@ module lmus_pivot #(
       saturate = value[17:0];
   endfunction
 
-  // sat18(rhe(a b, 17)) as a truncated quotient and its rounding carry
+  // product term with its rounding carry
   function automatic logic [18:0] product_term(input logic signed [17:0] a, input logic signed [17:0] b);
     logic signed [34:0] product;
     logic               carry;
@@ -56,7 +56,7 @@ module lmus_pivot #(
       product_term = {product[34:17], carry};
   endfunction
 
-  // sat18(rhe(v, s)) for a shift of 0 to 16
+  // scaled column rounding
   function automatic logic [17:0] scale_round(input logic signed [36:0] product, input logic [4:0] shift);
     logic signed [36:0] quotient;
     logic [36:0]        half;
@@ -67,7 +67,7 @@ module lmus_pivot #(
     scale_round = saturate(38'(quotient) + 38'(carry));
   endfunction
 
-  // floor(log2 v) and v shifted up to bit 17
+  // pivot normalization
   function automatic logic [22:0] normalize(input logic [17:0] value);
     logic [4:0] top;
     top = 5'd0;
@@ -77,7 +77,7 @@ module lmus_pivot #(
     normalize = {top, 18'(value << (5'd17 - top))};
   endfunction
 
-  // entry (i, j) of pair index o, i < j
+  // pair members
   function automatic logic [5:0] members(input logic [4:0] pair);
     logic [5:0] found;
     found = 6'd0;
@@ -94,7 +94,7 @@ module lmus_pivot #(
     assign step_cycle[c] = frame ^ {slot[c], 3'b000};
   end
 
-  // comparator, first half: two groups of four
+  // comparator first stage
   logic       compare_context;
   logic       compare_go;
   logic [7:0] candidate;
@@ -159,7 +159,7 @@ module lmus_pivot #(
     half_value_q   <= group_value;
   end
 
-  // comparator, second half, and normalization of both finalists
+  // comparator second stage and normalization
   logic        take_high;
   logic        found;
   logic [2:0]  winner;
@@ -220,7 +220,7 @@ module lmus_pivot #(
   assign pivot_context = pivot_context_q;
   assign pivot_value   = pivot_value_q;
 
-  // reciprocal: seed, Newton product, 2^18 - t, Newton product, round and clamp
+  // reciprocal seed and Newton step
   logic        seed_valid_q;
   logic [16:0] seed_q;
   logic [17:0] seed_x_q;
@@ -321,7 +321,7 @@ module lmus_pivot #(
     end
   end
 
-  // column capture from the lane results; the conjugate saturates
+  // column capture with saturating conjugate
   logic [1:0][7:0] captured_q;
   logic [1:0][7:0] picked_q;
   logic [1:0][7:0] capture_set;
@@ -356,7 +356,7 @@ module lmus_pivot #(
     assign capture_data[l]     = low_hit ? {negated, result[l][17:0]} : result[l];
   end
 
-  // two captured entries a cycle go to scaling in step cycles 6 to 9
+  // scaling picks in step cycles 6 to 9
   logic       pick_context;
   logic       pick_go;
   logic [7:0] pick_ready;
@@ -412,7 +412,7 @@ module lmus_pivot #(
     end
   end
 
-  // column and scaled column buffers, one set per step parity
+  // column buffers by step parity
   logic [1:0]       scale_write;
   logic [1:0]       scale_write_context;
   logic [1:0][2:0]  scale_write_position;
@@ -474,7 +474,7 @@ module lmus_pivot #(
     end
   end
 
-  // lane operands; a column read of the first step passes the entry through unchanged
+  // A column read of the first step gets zero operands, so the lane passes the entry through.
   for (genvar l = 0; l < LANES; l++) begin : g_operand
     assign operand_scale[l] = operand_read[l] ? 36'd0
                             : scale_word[operand_context[l]][operand_parity[l]][operand_row[l]];
@@ -629,7 +629,7 @@ module lmus_pivot #(
                                      - 38'(update_carry_q[1]));
   end
 
-  // every remaining position is picked for scaling by step cycle 10
+  // column complete by step cycle 10
   for (genvar c = 0; c < 2; c++) begin : g_check
     assert property (@(posedge clk) disable iff (core_rst)
       active[c] && !starting[c] && step_cycle[c] == 4'd10 |-> picked_q[c] == remain[c]);

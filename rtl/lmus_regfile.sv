@@ -27,7 +27,7 @@ module lmus_regfile #(
   output logic [1:0][7:0][17:0]       diagonal
 );
 
-  // entry e holds (k, m), k <= m, in row-major order of the upper triangle
+  // entry (k, m) in row-major order
   function automatic int row_of(input int e);
     int k;
     int first;
@@ -86,7 +86,7 @@ module lmus_regfile #(
             data = diag_data[1];
         end
 
-        // one gate per quarter of the 36 bit slices
+        // one gate per quarter of the slices
         for (genvar q = 0; q < 2; q++) begin : g_quarter
           logic       quarter_clk;
           logic [8:0] word_q;
@@ -143,7 +143,7 @@ module lmus_regfile #(
     end
   end
 
-  // pair indices 28 to 31 are never issued
+  // unused pair indices
   for (genvar c = 0; c < 2; c++) begin : g_unused
     for (genvar o = 28; o < 32; o++) begin : g_pair
       assign pair_word[c][o] = 36'd0;

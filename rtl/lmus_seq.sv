@@ -91,7 +91,7 @@ module lmus_seq #(
     return 5'(7 * i - i * (i - 1) / 2 + j - i - 1);
   endfunction
 
-  // off-diagonal entries among the remaining positions, and those in the column of p
+  // pair masks
   function automatic logic [27:0] pairs_within(input logic [7:0] positions);
     logic [27:0] mask;
     mask = '0;
@@ -128,7 +128,8 @@ module lmus_seq #(
     return total;
   endfunction
 
-  // pool table, written a cycle late so that a command accepted with the write copies the old identifiers
+  // The pool table takes a write a cycle late, so a command accepted in the cycle of the write still copies
+  // the old identifiers.
   logic        table_we_q;
   logic [3:0]  table_addr_q;
   logic [31:0] table_wdata_q;
@@ -240,11 +241,20 @@ module lmus_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic last_clk;
+
+  lmus_clock_gate u_last_gate (
+    .clk     (clk),
+    .enable  ((in_valid_q && in_good) || core_rst),
+    .scan_en (scan_en),
+    .gclk    (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
     if (core_rst) begin
       last_valid_q <= 1'b0;
       last_slot_q  <= 16'd0;
-    end else if (in_valid_q && in_good) begin
+    end else begin
       last_valid_q <= 1'b1;
       last_slot_q  <= in_slot;
     end
@@ -449,13 +459,27 @@ module lmus_seq #(
     assign finish_here = (context_finish[0] && context_set_q[0] == 1'(s))
                       || (context_finish[1] && context_set_q[1] == 1'(s));
 
+    logic        slot_clk;
+    logic [15:0] group_slot_q;
+
+    lmus_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (start_here || core_rst),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      group_slot_q <= head_slot;
+
+    assign set_slot_q[s] = group_slot_q;
+
     always_ff @(posedge clk) begin
       if (core_rst) begin
         set_active_q[s]      <= 1'b0;
         set_done_q[s]        <= 1'b0;
         set_missing_q[s]     <= 1'b0;
         set_real_q[s]        <= 1'b0;
-        set_slot_q[s]        <= 16'd0;
         set_outstanding_q[s] <= 2'd0;
       end else begin
         if (start_here) begin
@@ -463,7 +487,6 @@ module lmus_seq #(
           set_done_q[s]    <= head_count == 4'd0;
           set_missing_q[s] <= 1'b0;
           set_real_q[s]    <= head_count != 4'd0;
-          set_slot_q[s]    <= head_slot;
         end else if (set_end[s] && end_pick == 1'(s)) begin
           set_active_q[s] <= 1'b0;
         end
@@ -644,8 +667,8 @@ module lmus_seq #(
   assign load_count   = load_count_q;
   assign load_index   = load_index_q;
 
-  // a context starts in a free phase of the frame once the other has three positions or fewer left, so the
-  // off-diagonal updates of both never exceed the lanes
+  // A context starts in the free phase of the frame only once the other has three positions or fewer left, so
+  // that the updates of both contexts always fit the lanes before their deadlines.
   logic [1:0] launch;
   logic [1:0] launch_slot;
 
@@ -671,9 +694,8 @@ module lmus_seq #(
     end
   end
 
-  // lane issue over two cycles: the candidates of four classes are registered from the state (column entries
-  // of a context in step cycles 1 to 4, then the context nearer its deadline at step cycle 11, then the other),
-  // and the picks of one cycle are masked out of the candidates of the next, which were formed before them
+  // Issue candidates are registered by class, column entries first and then the context nearer its deadline.
+  // The picks of one cycle are masked out of the next cycle's candidates, which were formed before them.
   logic [1:0][27:0] todo;
   logic [1:0]       read;
   logic [1:0]       parity;
@@ -720,7 +742,7 @@ module lmus_seq #(
     class_read_q    <= read;
   end
 
-  // up to LANES picks in each class, then the first LANES over the classes in order
+  // picks per class, then over classes
   logic [4*LANES-1:0]      slot_valid;
   logic [4*LANES-1:0]      slot_context;
   logic [4*LANES-1:0][4:0] slot_pair;
@@ -820,12 +842,26 @@ module lmus_seq #(
     assign launch_here       = launch[c] && (c == 0 || !launch[0]);
     assign context_finish[c] = pivot_event[c] && remain_after == 8'd0;
 
+    logic        s2_clk;
+    logic [17:0] s2_q;
+
+    lmus_clock_gate u_s2_gate (
+      .clk     (clk),
+      .enable  ((state_q[c] == LOADING && load_done) || core_rst),
+      .scan_en (scan_en),
+      .gclk    (s2_clk)
+    );
+
+    always_ff @(posedge s2_clk)
+      s2_q <= load_s2;
+
+    assign context_s2_q[c] = s2_q;
+
     always_ff @(posedge clk) begin
       if (core_rst) begin
         state_q[c]       <= IDLE;
         context_set_q[c] <= 1'b0;
         context_sub_q[c] <= 3'd0;
-        context_s2_q[c]  <= 18'd0;
         slot_q[c]        <= 1'b0;
         remain_q[c]      <= 8'd0;
         step_q[c]        <= 3'd0;
@@ -840,10 +876,8 @@ module lmus_seq #(
           context_sub_q[c] <= head_sub_q;
           remain_q[c]      <= 8'((9'd1 << head_count) - 9'd1);
         end
-        if (state_q[c] == LOADING && load_done) begin
-          state_q[c]      <= LOADED;
-          context_s2_q[c] <= load_s2;
-        end
+        if (state_q[c] == LOADING && load_done)
+          state_q[c] <= LOADED;
         if (launch_here) begin
           state_q[c] <= START;
           slot_q[c]  <= launch_slot[c];
@@ -880,7 +914,7 @@ module lmus_seq #(
 
     assert property (@(posedge clk) disable iff (core_rst)
       state_q[c] == RUN && step_cycle[c] == 4'd11 |-> (todo[c] & ~issued[c]) == 28'd0);
-    // elimination step, from one registered pivot index to the next
+    // elimination step of at most 16 cycles
     assert property (@(posedge clk) disable iff (core_rst)
       state_q[c] == RUN |-> cycles_q < 5'd16);
     assert property (@(posedge clk) disable iff (core_rst)
