@@ -280,36 +280,42 @@ of one group overlap the first of the next.
 Loading a subband of ``n`` users reads the header word (for sigma^2) and the ``n (n + 1) / 2`` entries of the group,
 about 38 cycles for eight users.
 
-Elimination runs one step per pivot. The first pivot is chosen from the loaded diagonals, and the first column comes
-straight from the register file. For every later step the column of the new pivot must first receive the previous step's
-update, so the lanes update that column first and pass it straight to the pivot unit. The rest of the previous step's
-off-diagonal updates follow in the background, and a pending bit per entry stalls a lane read of an entry whose update is
-still in flight. The step is counted from one registered pivot index to the next, and its budget for the longest case
-(seven users left, six column entries) is:
+Elimination runs in a fixed frame of 16 cycles per step, counted from one registered pivot index to the next. The two
+contexts run in phase slots eight cycles apart, so their column windows and their passes through the pivot unit never
+meet. A context starts in its free slot once the other context has three positions or fewer left, which keeps the
+updates of both contexts within the lanes' capacity.
+
+For every step but the first, the column of the new pivot must first receive the previous step's update, so the lanes
+update that column first and pass it straight to the pivot unit. The first step's column goes through the lanes as a
+plain read (zero operands). The rest of a step's off-diagonal updates may start at cycle 12 of that step and must all be
+issued by cycle 11 of the next, when the next level opens. The pivot unit keeps two sets of column and scaled-column
+buffers, by step parity, so that these late updates can still read the previous step's column while the next one
+arrives. A pending bit per entry stalls a lane read of an entry whose update is still in flight.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage, from the cycle after the pivot index is registered
+   * - stage, by step cycle (the pivot index is registered at the end of cycle 0)
      - cycles
-   * - reciprocal of the pivot diagonal held by the comparator: normalize, seed table, Newton product, subtract, Newton product
+   * - reciprocal of the pivot diagonal held by the comparator: normalize, seed table, Newton product, subtract, Newton
+       product
      - 1 to 5
-   * - column of the pivot through the lanes: 3 issue cycles on two lanes, lane latency 5
+   * - column of the pivot through the lanes: issue on two lanes, lane latency 4
      - 1 to 8
-   * - scaled column ``l = c m`` (two products per entry, two entries a cycle)
-     - 9 to 10
+   * - scaled column ``l = c m``, two entries a cycle
+     - 6 to 10
    * - diagonal update, two products per entry and a saturating subtract
-     - 11 to 13
-   * - comparator over the new diagonals, next pivot index registered
-     - 14 to 15
+     - 10 to 13
+   * - comparator over the new diagonals in two stages, next pivot index registered
+     - 14 to 15, 0
 
-The step must never exceed 16 cycles. An assertion in ``lmus_seq`` checks every step in every simulation.
+Assertions check every step in every simulation: a step never exceeds 16 cycles, the column is complete by cycle 10,
+and the previous level's updates are all issued by cycle 11.
 
-A subband of eight users takes about 38 cycles of loading and 11 + 6 x 15 = 101 cycles of elimination. Two contexts in
-flight give a group of eight subbands in about 4 x 140 = 560 cycles. The target is one eight-user group over eight
-subbands every 704 cycles at most, about 570 groups per 0.5 ms slot, measured by the workload run
-(``FIGURE group_cycles``). The lanes carry 56 updates per subband, 28 issue cycles on two lanes, so they are idle most of
-the time, and their spare slots take the background updates of both contexts.
+A subband of eight users takes about 38 cycles of loading and eight steps of 16 cycles. With two contexts in flight the
+workload run measures 640 cycles per group of eight users over eight subbands, against the target of at most 704, about
+570 groups per 0.5 ms slot (``FIGURE group_cycles``). The lanes carry 56 updates per subband, 28 issue cycles on two
+lanes, so their spare slots take the background updates of both contexts.
 
 Clocks, resets and test
 -----------------------
