@@ -12,7 +12,7 @@ set_clock_uncertainty -setup 63 -from [get_clocks clk_cfg] -to [get_clocks clk_c
 set_clock_uncertainty -hold 33 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_clock_uncertainty -hold 33 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
-# scan shift on
+# scan shift on, so the chains are timed
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -62,7 +62,7 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports rst_cfg_n]
 # rst_core_n is asynchronous and feeds only the first stage of its synchronizer, so its path is bounded by one
 # shift period (half for the input delay above, half for the wire) instead of a budget
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
-# rst_cfg_n likewise
+# rst_cfg_n likewise, bounded by one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # an asynchronous pin has no hold requirement, the synchronizer settles it
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
