@@ -72,8 +72,8 @@ set regfile_rule {
     {9 * $quarter + $index}
 }
 set lane_rules {
-    {{u_lane(\d+)\.(\w+)_(re|im)_q\[(\d+)\]} {lane register part index} {$index + ($part eq "im" ? 18 : 0)}}
-    {{u_lane(\d+)\.(quotient)_q\[(\d+)\]\[(\d+)\]} {lane register term index} {$index + ($term >= 2 ? 18 : 0)}}
+    {{g_lane\[(\d+)\]\.u_lane\.(\w+)_(re|im)_q\[(\d+)\]} {lane register part index} {$index + ($part eq "im" ? 18 : 0)}}
+    {{g_lane\[(\d+)\]\.u_lane\.(quotient)_q\[(\d+)\]\[(\d+)\]} {lane register term index} {$index + ($term >= 2 ? 18 : 0)}}
 }
 set slice_count 36
 set slice_pitch 1.62
