@@ -81,7 +81,8 @@ early: $(BUILD)/gplace/gplace.odb
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/gplace/gplace.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/gplace/gplace.def --setup $(DESIGN_SETUP)
+	python3 scripts/check_floorplan.py --def $(BUILD)/gplace/gplace.def --start-def $(BUILD)/floorplan/floorplan.def \
+	    --setup $(DESIGN_SETUP)
 
 # the check must fail on a bank turned into the other column's orientation, and only on that item
 CASE := tests/cases/turned_macro

@@ -367,11 +367,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--setup", required=True)
+    parser.add_argument("--start-def", help="the floorplan before placement, for the starting utilization")
     arguments = parser.parse_args()
 
     report = Report()
     checks = [
-        ("utilization", lambda: check_utilization(report, design, masters, settings)),
+        ("utilization", lambda: check_utilization(report, start, masters, settings)),
         ("core_inset", lambda: check_outline(report, design, settings)),
         ("macro_halos", lambda: check_halos(report, design, masters, settings)),
         ("tap_rows", lambda: check_taps(report, design, settings)),
@@ -384,6 +385,7 @@ def main():
         settings = read_settings(arguments.setup)
         masters = read_lef(settings["cell_lefs"] + settings["macro_lefs"])
         design = read_def(arguments.def_file)
+        start = read_def(arguments.start_def) if arguments.start_def else design
     except (OSError, subprocess.CalledProcessError, AttributeError, KeyError, ValueError) as error:
         report.item("inputs", False, f"cannot read {arguments.def_file} or {arguments.setup}: {error}")
         return 1
