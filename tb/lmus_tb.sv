@@ -329,9 +329,10 @@ module lmus_tb;
   int res_stall_pct = 0;
   int slot_pause_max = 0;
   int pause_after_header = 0;
+  int stall_at_slot_change = 0;
+  int res_stall = 0;
   int gram_prefix = 0;
-  bit marker_pending = 1'b0;
-  logic [63:0] marker_command = '0;
+  logic [63:0] extra_commands [$];
   bit switch_done = 1'b0;
 
   // stream positions, advanced by the core monitor
@@ -340,7 +341,7 @@ module lmus_tb;
   int cmd_accepted = 0;
   bit gram_fired = 1'b0;
   bit cmd_fired = 1'b0;
-  bit cmd_offer_marker = 1'b0;
+  bit cmd_offer_extra = 1'b0;
   int gram_block_beat = 0;
   int gram_blocks = 0;
   int gram_bad_headers = 0;
@@ -354,8 +355,7 @@ module lmus_tb;
   int res_packet = 0;
   int packet_beat = 0;
   int packets_done = 0;
-  bit marker_expected = 1'b0;
-  logic [63:0] marker_beat0 = '0;
+  logic [63:0] extra_results [$];
   longint packet_cycle [MAX_CMD];
   longint done_cycle [MAX_CMD + 16];
   logic [3:0] status_expect = '0;
@@ -457,11 +457,11 @@ module lmus_tb;
         continue;
       cmd_valid = 1'b0;
       cmd_fired = 1'b0;
-      cmd_offer_marker = 1'b0;
-      if (marker_pending) begin
+      cmd_offer_extra = 1'b0;
+      if (extra_commands.size() > 0) begin
         cmd_valid = 1'b1;
-        cmd_data = marker_command;
-        cmd_offer_marker = 1'b1;
+        cmd_data = extra_commands[0];
+        cmd_offer_extra = 1'b1;
         continue;
       end
       if (offer_all) begin
@@ -488,6 +488,8 @@ module lmus_tb;
         cmd_paused_at = cmd_index;
         cmd_slot_changes++;
         cmd_random = next_random(cmd_random);
+        if (stall_at_slot_change > 0)
+          res_stall = stall_at_slot_change + int'(cmd_random[31:20]);
         if (cmd_slot_changes % 2 == 0) begin
           cmd_wait = 100 + int'(cmd_random[16:1] % 16'(slot_pause_max));
           cmd_pauses++;
@@ -505,7 +507,6 @@ module lmus_tb;
   end
 
   // result driver
-  int res_stall = 0;
 
   initial begin : result_driver
     forever begin
@@ -593,8 +594,8 @@ module lmus_tb;
       cmd_accepted++;
       if (first_cmd_cycle < 0)
         first_cmd_cycle = core_cycle;
-      if (cmd_offer_marker)
-        marker_pending = 1'b0;
+      if (cmd_offer_extra)
+        void'(extra_commands.pop_front());
       else
         cmd_index++;
     end
@@ -615,8 +616,8 @@ module lmus_tb;
     string what;
     got = {res_last, res_data};
     last_progress = core_cycle;
-    if (marker_expected) begin
-      want = {packet_beat == 5, (packet_beat == 0) ? marker_beat0 : 64'd0};
+    if (extra_results.size() > 0) begin
+      want = {packet_beat == 5, (packet_beat == 0) ? extra_results[0] : 64'd0};
     end else begin
       if (res_beat >= res_count)
         fail($sformatf("result beat %h beyond the %0d expected", got, res_count));
@@ -625,13 +626,13 @@ module lmus_tb;
     if (res_last !== (packet_beat == 5))
       fail($sformatf("res_last %b on beat %0d of packet %0d", res_last, packet_beat, res_packet));
     if (got !== want) begin
-      if (marker_expected)
-        what = $sformatf("slot marker after the reset, tag %02h", marker_beat0[23:16]);
+      if (extra_results.size() > 0)
+        what = $sformatf("command added by the bench, tag %02h", extra_results[0][23:16]);
       else
         what = $sformatf("packet %0d, tag %02h", res_packet, res_mem[6 * res_packet][23:16]);
       fail($sformatf("result beat %0d of %s: got %h, expected %h", packet_beat, what, got, want));
     end
-    if (packet_beat == 0 && !marker_expected) begin
+    if (packet_beat == 0) begin
       flags = res_data[30:28];
       if (res_data[27:24] != 4'd0 && flags == 3'b000 &&
           !(slot_blocks.exists(res_data[15:0]) && slot_blocks[res_data[15:0]] == 8'hFF))
@@ -643,14 +644,14 @@ module lmus_tb;
       end
       status_expect[3:1] = status_expect[3:1] | flags;
     end
-    if (!marker_expected)
+    if (extra_results.size() == 0)
       res_beat++;
     if (res_last) begin
       packet_beat = 0;
       done_cycle[packets_done] = core_cycle;
       packets_done++;
-      if (marker_expected)
-        marker_expected = 1'b0;
+      if (extra_results.size() > 0)
+        void'(extra_results.pop_front());
       else begin
         packet_cycle[res_packet] = core_cycle;
         res_packet++;
@@ -884,8 +885,8 @@ module lmus_tb;
     res_packet = 0;
     packet_beat = 0;
     packets_done = 0;
-    marker_expected = 1'b0;
-    marker_pending = 1'b0;
+    extra_results.delete();
+    extra_commands.delete();
     switch_done = 1'b0;
     status_expect = '0;
     res_waiting = 1'b0;
@@ -923,7 +924,7 @@ module lmus_tb;
   endtask
 
   function automatic bit results_done();
-    return res_beat == res_count && !marker_expected && packet_beat == 0;
+    return res_beat == res_count && extra_results.size() == 0 && packet_beat == 0;
   endfunction
 
   task automatic finish_streams();
@@ -1000,6 +1001,7 @@ module lmus_tb;
 
   task automatic test_slots();
     set_pace(5, 5, 90, 0, 1500);
+    stall_at_slot_change = 800;
     run_case("slots");
     $display("slot changes paused the Gram stream %0d times and the commands %0d times", gram_pauses, cmd_pauses);
     if (gram_pauses == 0 || cmd_pauses == 0)
@@ -1022,6 +1024,40 @@ module lmus_tb;
     check_registers();
   endtask
 
+  // Every malformed form ahead of the case, each answered by an error result alone: a duplicate at every pair of
+  // positions, every count above eight and every reserved bit. They name the slot of the case's first command.
+  task automatic add_malformed_commands();
+    logic [31:0] indices;
+    logic [31:0] twin;
+    logic [15:0] slot;
+    logic [7:0] tag;
+    slot = cmd_slot(0);
+    tag = 8'hC0;
+    for (int i = 0; i < 8; i++)
+      indices[4 * i +: 4] = 4'((5 * i + 3) % 16);
+    for (int k = 0; k < 8; k++) begin
+      for (int l = k + 1; l < 8; l++) begin
+        twin = indices;
+        twin[4 * l +: 4] = indices[4 * k +: 4];
+        add_malformed({slot, tag, 4'd0, 4'd8, twin});
+        tag++;
+      end
+    end
+    for (int n = 9; n < 16; n++) begin
+      add_malformed({slot, tag, 4'd0, 4'(n), indices});
+      tag++;
+    end
+    for (int b = 0; b < 4; b++) begin
+      add_malformed({slot, tag, 4'(1 << b), 4'd2, indices});
+      tag++;
+    end
+  endtask
+
+  task automatic add_malformed(input logic [63:0] command);
+    extra_commands.push_back(command);
+    extra_results.push_back({32'd0, 4'b0001, command[35:32], command[47:40], command[63:48]});
+  endtask
+
   task automatic test_errors();
     int response;
     logic [31:0] data;
@@ -1033,6 +1069,7 @@ module lmus_tb;
                      case_status));
     write_tables();
     start_streams();
+    add_malformed_commands();
     for (int k = 0; k < 4; k++)
       checked[k] = 1'b0;
 
@@ -1265,10 +1302,8 @@ module lmus_tb;
     offer_all = 1'b0;
     gram_valid = 1'b0;
     cmd_valid = 1'b0;
-    marker_command = {cmd_slot(0), 8'hE1, 4'd0, 4'd0, 32'd0};
-    marker_beat0 = {32'd0, 4'd0, 4'd0, 8'hE1, cmd_slot(0)};
-    marker_pending = 1'b1;
-    marker_expected = 1'b1;
+    extra_commands.push_back({cmd_slot(0), 8'hE1, 4'd0, 4'd0, 32'd0});
+    extra_results.push_back({32'd0, 4'd0, 4'd0, 8'hE1, cmd_slot(0)});
     cmd_hold = 1'b1;
     expect_write(ADDR_POOL, pool_mem[0], 4'b1111, OKAY);
     expect_read(ADDR_POOL + 12'h004, OKAY, 32'h0, 32'hFFFF_FFFF);
@@ -1276,7 +1311,7 @@ module lmus_tb;
     for (int i = 1; i < 16; i++)
       expect_write(ADDR_POOL + 12'(4 * i), pool_mem[i], 4'b1111, OKAY);
     at_control();
-    if (marker_pending)
+    if (extra_commands.size() > 0)
       fail("slot marker offered in the first cycle after the core reset not taken");
     $display("after the core reset the first header was taken at edge %0d and the marker at edge %0d (reset over at %0d)",
              first_gram_cycle + 1, first_cmd_cycle + 1, core_rise + 2);
@@ -1303,7 +1338,7 @@ module lmus_tb;
     pull_core_reset("in mid-block");
 
     // in mid-packet, with commands queued
-    while (!(packets_done >= 2 && packet_beat == 2 && !marker_expected && cmd_accepted - packets_done >= 3)) begin
+    while (!(packets_done >= 2 && packet_beat == 2 && extra_results.size() == 0 && cmd_accepted - packets_done >= 3)) begin
       at_control();
       if (results_done())
         fail("reset case too short for a reset in mid-packet with commands queued");
