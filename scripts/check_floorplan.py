@@ -296,14 +296,22 @@ def check_chains(report, design, masters, settings):
         return None
 
     def through_buffers(net, port):
-        # repair may put buffers or inverter pairs into a chain
+        # repair may put buffers or inverters between the flops of a chain, as on the reset's tree
         frontier = [net]
-        for _ in range(8):
+        visited = {net}
+        while frontier:
             for candidate in frontier:
                 if any(p == "SI" for _, p in nets_of[candidate]) or port_nets.get(candidate) == port:
                     return candidate
-            frontier = [pins_of[i].get("Y") for candidate in frontier for i, p in nets_of[candidate]
-                        if p == "A" and i in components and re.match(r"(BUF|HB|INV)", components[i][0])]
+            following = []
+            for candidate in frontier:
+                for instance, pin in nets_of[candidate]:
+                    if pin == "A" and instance in components and re.match(r"(BUF|HB|INV)", components[instance][0]):
+                        output = pins_of[instance].get("Y")
+                        if output and output not in visited:
+                            visited.add(output)
+                            following.append(output)
+            frontier = following
         return net
 
     chains = int(settings["core_chains"]) + int(settings["cfg_chains"])
