@@ -107,9 +107,8 @@ module lmus_tb;
   bit finished = 1'b0;
 
   // clocks
-  // Every clk_core cycle has four points: the edge, a control point a quarter later where the test sequences act,
-  // the falling edge where the drivers change inputs, and a sample point a quarter before the next edge where the
-  // monitors read the settled ports. Keeping each kind of work at its own point avoids races with the design.
+  // Test sequences act a quarter period after each clk_core edge, drivers change inputs on the falling edge and
+  // monitors read the ports a quarter period before the next edge, so nothing the bench does meets an edge.
   real period_ns = 1.25;
   real half_ns = 0.625;
   real quarter_ns = 0.312;
