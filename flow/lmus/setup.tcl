@@ -38,10 +38,12 @@ set flow_mode func
 # floorplan
 set start_utilization 0.54
 set die_aspect 1.5
+# 8 rows and 40 sites, so rows and tracks keep the die's grid
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
 set macro_halo 2.0
+# rows in the east strip keep 16 um beside the halo, long enough for a tap
 set east_strip 18.0
 set bank_gap 4.0
 set bank_edge_clearance 3.0
@@ -55,6 +57,7 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set signal_layers M2-M7
 set place_density 0.65
+# power straps, 20 rail pairs apart
 set pdn_strap_width 1.6
 set pdn_strap_pitch 10.8
 
@@ -76,6 +79,7 @@ set lane_rules {
     {{g_lane\[(\d+)\]\.u_lane\.(quotient)_q\[(\d+)\]\[(\d+)\]} {lane register term index} {$index + ($term >= 2 ? 18 : 0)}}
 }
 set slice_count 36
+# at most 30 sites a slice, narrowed to fit between the table and the banks
 set slice_pitch 1.62
 set slice_rows_per_entry 2
 set loader_room 8.0
