@@ -118,6 +118,20 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
+# the M8 straps are supply pins as well, beside the M9 ones that the grid made
+set strap_layer [[[ord::get_db] getTech] findLayer M8]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set bterm [lindex [$net getBTerms] 0]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $strap_layer || [$box getWireShapeType] ne "STRIPE"} continue
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $strap_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+
 # pins
 proc port_names {pattern} {
     lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {
