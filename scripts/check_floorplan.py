@@ -100,8 +100,8 @@ def read_def(path):
             "at": (int(placed.group(1)) / units, int(placed.group(2)) / units) if placed else None,
             "layer": layer.group(1) if layer else None,
             "use": use.group(1) if use else "SIGNAL"}
-        if use and use.group(1) in ("POWER", "GROUND") and layer:
-            design["supply_pin_layers"].add(layer.group(1))
+        if use and use.group(1) in ("POWER", "GROUND"):
+            design["supply_pin_layers"].update(re.findall(r"\+ LAYER (\S+)", entry))
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if special:
         pattern = r"(?:ROUTED|NEW) (M\d+) \d+ \+ SHAPE (?:STRIPE|FOLLOWPIN|RING) \( \S+ \S+ \) \("
@@ -364,7 +364,7 @@ def check_layers(report, design, settings):
     if not design["supply_layers"] or not design["supply_layers"] <= SUPPLY_LAYERS or \
             not {"M1", "M2"} <= design["supply_layers"] or not STRAP_LAYERS <= design["supply_layers"]:
         problems.append(f"supply wires on {sorted(design['supply_layers'])}")
-    if not design["supply_pin_layers"] or not design["supply_pin_layers"] <= STRAP_LAYERS:
+    if design["supply_pin_layers"] != STRAP_LAYERS:
         problems.append(f"supply pins on {sorted(design['supply_pin_layers'])}")
     report.item("routing_layers", not problems,
                 f"signal {settings['signal_layers']}, supply wires {sorted(design['supply_layers'])}, "

@@ -82,6 +82,8 @@ def generate(turned):
     for name, use, layer in (("VDD", "POWER", "M9"), ("VSS", "GROUND", "M9")):
         lines.append(f"    - {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}")
         lines.append(f"      + PORT + LAYER {layer} ( -800 {-dbu(core[3] - core[1]) // 2} ) ( 800 {dbu(core[3] - core[1]) // 2} )")
+        lines.append(f"        + LAYER M8 ( {dbu(inner_x - (10.0 if name == 'VDD' else 15.4))} {dbu(100.0 + (10.0 if name == 'VDD' else 15.4) - DIE[1] / 2) - 800} )"
+                     f" ( {dbu(core[2] - STRIP - (10.0 if name == 'VDD' else 15.4))} {dbu(100.0 + (10.0 if name == 'VDD' else 15.4) - DIE[1] / 2) + 800} )")
         lines.append(f"        + FIXED ( {dbu(10.0 if name == 'VDD' else 15.4)} {dbu(DIE[1] / 2)} ) N ;")
     for name, direction, layer, x, y in pins:
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
