@@ -42,7 +42,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
-set core_top [expr {$core_margin + $core_height}]
 
 proc place_fixed {inst x y orient} {
     $inst setOrient $orient
