@@ -4,9 +4,9 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/lmus/synth/lmus.v"
-def = "build/lmus/final/lmus.def"
-gds = "build/lmus/final/lmus.gds"
+synth = "build/flow/synth/lmus.v"
+def = "build/flow/final/lmus.def"
+gds = "build/flow/final/lmus.gds"
 
 # modes
 [[mode]]
