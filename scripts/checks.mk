@@ -1,0 +1,143 @@
+CHECKS ?= build/checks
+BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_256x32.v
+RTL_SIM_FILES = $(filter %_pkg.sv,$(RTL_FILES)) sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS) $(filter-out %_pkg.sv,$(RTL_FILES))
+CELL_MODELS = $(CHECKS)/cells/primitives.v $(foreach flavor,R L SL,$(CHECKS)/cells/cells_$(flavor).v)
+WORKLOAD := tests/cases/workload
+
+# inputs of the layout checks, each can be given on the command line
+SYNTH_NETLIST ?= $(BUILD)/synth/lmus.v
+SCAN_NETLIST ?= $(BUILD)/gplace/gplace.v
+PLACED_DEF ?= $(BUILD)/place/place.def
+SLICE_SITES ?= $(BUILD)/floorplan/slices.tsv
+CLOCK_TREE_DB ?= $(BUILD)/cts/cts.odb
+SLVT_INPUT ?= $(PLACED_DEF)
+DESIGN_SETUP ?= flow/lmus/setup.tcl
+
+SLVT_LIMIT_PCT := 28
+STEP_LIMIT_CYCLES := 16
+SLICE_LIMIT_UM := 1.0
+
+.PHONY: checks test-checks reset-xcheck reset-xcheck-netlist test-reset-xcheck step-length test-step-length \
+        slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-trial test-clock-tree \
+        scan-shift test-scan-shift
+
+checks: reset-xcheck step-length slvt-share slice-check scan-shift clock-tree
+test-checks: test-reset-xcheck test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree
+
+$(CELL_MODELS) &: scripts/cell_models.tcl
+	tclsh scripts/cell_models.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(CHECKS)/cells
+
+# the result line must be there too, since a run that stops early is a failure
+define expect_pass
+	@cat $(1); grep -q '^$(2): PASS' $(1) || (echo "$(2): no PASS line in $(1)"; exit 1)
+endef
+define expect_fail
+	@cat $(1); grep -q '^$(2): FAIL' $(1) || (echo "$(2): the bad input was not caught"; exit 1)
+	@echo "$(2): the bad input was caught"
+endef
+
+# four-state reset simulation
+reset-xcheck:
+	@mkdir -p $(CHECKS)
+	$(SIM_RUN) +incdir+scripts $(RTL_SIM_FILES) scripts/reset_xcheck.sv --top reset_xcheck +case=$(WORKLOAD) \
+	    > $(CHECKS)/reset_xcheck_rtl.log 2>&1 || (cat $(CHECKS)/reset_xcheck_rtl.log; exit 1)
+	$(call expect_pass,$(CHECKS)/reset_xcheck_rtl.log,reset-xcheck)
+
+reset-xcheck-netlist: $(CELL_MODELS)
+	@test -f $(SYNTH_NETLIST) || (echo "reset-xcheck: FAIL, no netlist $(SYNTH_NETLIST)"; exit 1)
+	$(SIM_RUN) $(SIM_NETLIST_OPTIONS) +incdir+scripts $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) \
+	    scripts/reset_xcheck.sv --top reset_xcheck +case=$(WORKLOAD) \
+	    > $(CHECKS)/reset_xcheck_netlist.log 2>&1 || (cat $(CHECKS)/reset_xcheck_netlist.log; exit 1)
+	$(call expect_pass,$(CHECKS)/reset_xcheck_netlist.log,reset-xcheck)
+
+test-reset-xcheck:
+	@mkdir -p $(CHECKS)
+	-$(SIM_RUN) +incdir+scripts $(filter-out rtl/lmus_reset_sync.sv,$(RTL_SIM_FILES)) \
+	    tests/cases/xcheck_no_reset/lmus_reset_sync.sv scripts/reset_xcheck.sv --top reset_xcheck +case=$(WORKLOAD) \
+	    > $(CHECKS)/reset_xcheck_bad.log 2>&1
+	$(call expect_fail,$(CHECKS)/reset_xcheck_bad.log,reset-xcheck)
+
+# elimination step, index to index
+step-length:
+	@mkdir -p $(CHECKS)
+	$(SIM_RUN) +incdir+scripts $(RTL_SIM_FILES) scripts/step_length.sv --top step_length +case=$(WORKLOAD) \
+	    > $(CHECKS)/step_trace.log 2> $(CHECKS)/step_sim.log || (cat $(CHECKS)/step_sim.log; exit 1)
+	tclsh scripts/step_length.tcl $(CHECKS)/step_trace.log $(STEP_LIMIT_CYCLES) | tee $(CHECKS)/step_length.log
+	$(call expect_pass,$(CHECKS)/step_length.log,step-length)
+
+test-step-length:
+	@mkdir -p $(CHECKS)
+	-tclsh scripts/step_length.tcl tests/cases/step_long/trace.log $(STEP_LIMIT_CYCLES) > $(CHECKS)/step_length_bad.log
+	$(call expect_fail,$(CHECKS)/step_length_bad.log,step-length)
+
+# threshold flavors
+slvt-share:
+	@mkdir -p $(CHECKS)
+	tclsh scripts/slvt_share.tcl $(SLVT_INPUT) $(SLVT_LIMIT_PCT) > $(CHECKS)/slvt_share.log
+	$(call expect_pass,$(CHECKS)/slvt_share.log,slvt-share)
+
+test-slvt-share:
+	@mkdir -p $(CHECKS)
+	-tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy/slvt_heavy.def $(SLVT_LIMIT_PCT) > $(CHECKS)/slvt_share_bad.log
+	$(call expect_fail,$(CHECKS)/slvt_share_bad.log,slvt-share)
+
+# sliced registers against their scripted sites
+slice-check:
+	@mkdir -p $(CHECKS)
+	tclsh scripts/slice_check.tcl $(SLICE_SITES) $(PLACED_DEF) $(SLICE_LIMIT_UM) > $(CHECKS)/slice_check.log \
+	    || (cat $(CHECKS)/slice_check.log; exit 1)
+	$(call expect_pass,$(CHECKS)/slice_check.log,slice-check)
+
+test-slice-check:
+	@mkdir -p $(CHECKS)
+	-tclsh scripts/slice_check.tcl tests/cases/slice_moved/slices.tsv tests/cases/slice_moved/slice_moved.def \
+	    $(SLICE_LIMIT_UM) > $(CHECKS)/slice_check_bad.log
+	$(call expect_fail,$(CHECKS)/slice_check_bad.log,slice-check)
+
+# clock tree insertion, skew and the latency of the two clocks at the bridge, one corner a session
+CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*'
+
+clock-tree:
+	@mkdir -p $(CHECKS)
+	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
+	    > $(CHECKS)/clock_tree_slow.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_slow.log
+	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CORNER=fast $(PNR_RUN) scripts/clock_tree.tcl \
+	    > $(CHECKS)/clock_tree_fast.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_fast.log
+	@grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_slow.log && grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_fast.log
+
+# a stock tree on the placed database, only to see the check run
+clock-tree-trial:
+	@mkdir -p $(CHECKS)/trial
+	DESIGN_SETUP=$(DESIGN_SETUP) PLACED_DB=$(BUILD)/place/place.odb OUT_DB=$(CHECKS)/trial/cts.odb \
+	    $(PNR_RUN) scripts/clock_tree_trial.tcl > $(CHECKS)/trial/cts.log 2>&1 || (tail -20 $(CHECKS)/trial/cts.log; exit 1)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-tree CLOCK_TREE_DB=$(CHECKS)/trial/cts.odb CHECKS=$(CHECKS)/trial
+
+test-clock-tree:
+	@mkdir -p $(CHECKS)
+	DESIGN_SETUP=$(DESIGN_SETUP) OUT_DB=$(CHECKS)/clock_skewed.odb $(PNR_RUN) tests/cases/clock_skewed/place.tcl \
+	    > $(CHECKS)/clock_skewed_place.log 2>&1 || (tail -20 $(CHECKS)/clock_skewed_place.log; exit 1)
+	-$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CHECKS)/clock_skewed.odb CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
+	    > $(CHECKS)/clock_tree_bad.log 2>&1
+	@grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_bad.log
+	@grep -q '^clock-tree: FAIL, 1 of 2 limits' $(CHECKS)/clock_tree_bad.log || (echo "clock-tree: the bad input was not caught"; exit 1)
+	@echo "clock-tree: the bad input was caught"
+
+# scan chains traced in the stitched netlist, then shifted through
+scan-shift: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	DESIGN_SETUP=$(DESIGN_SETUP) SCAN_NETLIST=$(SCAN_NETLIST) CHAIN_LENGTHS=$(CHECKS)/chains.hex \
+	    $(PNR_RUN) scripts/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1; grep '^scan-chains\|^chain' $(CHECKS)/scan_chains.log
+	@grep -q '^scan-chains: PASS' $(CHECKS)/scan_chains.log
+	$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) scripts/scan_shift.sv \
+	    --top scan_shift +chains=$(CHECKS)/chains.hex > $(CHECKS)/scan_shift.log 2>&1 || (cat $(CHECKS)/scan_shift.log; exit 1)
+	$(call expect_pass,$(CHECKS)/scan_shift.log,scan-shift)
+
+test-scan-shift: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	DESIGN_SETUP=$(DESIGN_SETUP) SCAN_NETLIST=tests/cases/scan_gated/lmus.v CHAIN_LENGTHS=$(CHECKS)/chains_bad.hex \
+	    $(PNR_RUN) scripts/scan_chains.tcl > $(CHECKS)/scan_chains_bad.log 2>&1 || (cat $(CHECKS)/scan_chains_bad.log; exit 1)
+	-$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) tests/cases/scan_gated/lmus.v scripts/scan_shift.sv \
+	    --top scan_shift +chains=$(CHECKS)/chains_bad.hex > $(CHECKS)/scan_shift_bad.log 2>&1
+	$(call expect_fail,$(CHECKS)/scan_shift_bad.log,scan-shift)

@@ -1,0 +1,97 @@
+source $::env(DESIGN_SETUP)
+set database $::env(CLOCK_TREE_DB)
+set corner $::env(CORNER)
+set insertion_limit $::env(INSERTION_LIMIT_PS)
+set skew_limit $::env(SKEW_LIMIT_PS)
+set bridge_pattern $::env(BRIDGE_PATTERN)
+
+proc fail {message} {
+    puts "clock-tree: FAIL, $message"
+    exit 1
+}
+
+# one corner a session, so that no latency mixes corners
+set corner_names {slow SS fast FF}
+if {![dict exists $corner_names $corner]} { fail "unknown corner '$corner'" }
+if {![file readable $database]} { fail "cannot read $database" }
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+set libs [corner_libs [dict get $corner_names $corner]]
+foreach lib $libs { read_liberty $lib }
+read_db $database
+source flow/lib/rc.tcl
+read_sdc [dict get $mode_sdc func]
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics "extracted, $::env(SPEF)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "clock-tree: read $database at the $corner corner, [llength $libs] Liberty files, parasitics $parasitics"
+
+# a built tree leaves the clock port with a single load or a few
+set block [ord::get_db_block]
+foreach clock {clk_core clk_cfg} {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "no net on the $clock port" }
+    set loads [llength [[$port getNet] getITerms]]
+    if {$loads > 8} { fail "$clock drives $loads pins straight from its port, so no clock tree is built" }
+}
+
+# late arrival of the rising edge at each flop's clock pin, memories apart
+proc latencies {clock} {
+    set result {}
+    foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeram* $master]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} { fail "no arrival at [get_full_name $pin]" }
+        lappend result [list [get_full_name $pin] $arrival]
+    }
+    return $result
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set misses 0
+set core [lsort -real -index 1 [latencies clk_core]]
+if {[llength $core] == 0} { fail "no clk_core registers" }
+set core_values [lmap item $core { lindex $item 1 }]
+lassign [lindex $core end] latest_pin latest
+lassign [lindex $core 0] earliest_pin earliest
+
+set insertion_verdict [expr {$latest > $insertion_limit ? "MISS" : "ok"}]
+if {$latest > $insertion_limit} { incr misses }
+puts [format "clk_core insertion at %s: max %.1f ps at %s, mean %.1f ps over %d registers, limit %s ps, %s" \
+    $corner $latest $latest_pin [mean $core_values] [llength $core] $insertion_limit $insertion_verdict]
+
+set skew [expr {$latest - $earliest}]
+set skew_verdict [expr {$skew > $skew_limit ? "MISS" : "ok"}]
+if {$skew > $skew_limit} { incr misses }
+puts [format "clk_core skew at %s: %.1f ps, from %.1f ps at %s, limit %s ps, %s" $corner $skew $earliest \
+    $earliest_pin $skew_limit $skew_verdict]
+
+# bridge registers of both domains, reported only
+set bridge {}
+foreach clock {clk_cfg clk_core} {
+    set values {}
+    foreach item [latencies $clock] {
+        if {[string match $bridge_pattern [lindex $item 0]]} { lappend values [lindex $item 1] }
+    }
+    if {[llength $values] == 0} { fail "no $clock register matches $bridge_pattern" }
+    dict set bridge $clock [list [mean $values] [llength $values]]
+}
+lassign [dict get $bridge clk_cfg] cfg_mean cfg_count
+lassign [dict get $bridge clk_core] core_mean core_count
+puts [format "bridge at %s: clk_cfg mean %.1f ps over %d registers, clk_core mean %.1f ps over %d, difference %+.1f ps" \
+    $corner $cfg_mean $cfg_count $core_mean $core_count [expr {$cfg_mean - $core_mean}]]
+
+if {$misses} {
+    puts "clock-tree: FAIL, $misses of 2 limits missed at the $corner corner"
+    exit 1
+}
+puts "clock-tree: PASS at the $corner corner"
