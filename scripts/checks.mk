@@ -10,6 +10,7 @@ WORKLOAD := tests/cases/workload
 SYNTH_NETLIST ?= $(BUILD)/synth/lmus.v
 SCAN_NETLIST ?= $(BUILD)/gplace/gplace.v
 PLACED_DEF ?= $(BUILD)/place/place.def
+PLACED_DB ?= $(BUILD)/place/place.odb
 SLICE_SITES ?= $(BUILD)/floorplan/slices.tsv
 CLOCK_TREE_DB ?= $(BUILD)/cts/cts.odb
 SLVT_INPUT ?= $(PLACED_DEF)
@@ -110,7 +111,7 @@ clock-tree:
 # a stock tree on the placed database, only to see the check run
 clock-tree-trial:
 	@mkdir -p $(CHECKS)/trial
-	DESIGN_SETUP=$(DESIGN_SETUP) PLACED_DB=$(BUILD)/place/place.odb OUT_DB=$(CHECKS)/trial/cts.odb \
+	DESIGN_SETUP=$(DESIGN_SETUP) PLACED_DB=$(PLACED_DB) OUT_DB=$(CHECKS)/trial/cts.odb \
 	    $(PNR_RUN) scripts/clock_tree_trial.tcl > $(CHECKS)/trial/cts.log 2>&1 || (tail -20 $(CHECKS)/trial/cts.log; exit 1)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-tree CLOCK_TREE_DB=$(CHECKS)/trial/cts.odb CHECKS=$(CHECKS)/trial
 

@@ -13,8 +13,11 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_verilog $netlist
 link_design $design_top
 set block [ord::get_db_block]
-set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]
-puts "scan-chains: read $netlist, [llength [$block getInsts]] instances, [llength $flops] scan flops"
+set masters [lmap inst [$block getInsts] { [$inst getMaster] getName }]
+set flops [lsearch -all -inline -glob $masters SDFH*]
+set plain [lsearch -all -inline -regexp $masters {^(DFF|SDFL)}]
+puts "scan-chains: read $netlist, [llength $masters] instances, [llength $flops] scan flops"
+if {[llength $plain]} { fail "[llength $plain] flops are not rising-edge scan flops ([lsort -unique $plain])" }
 
 # the port behind a clock pin, through buffers and clock gates
 proc clock_root {iterm} {
