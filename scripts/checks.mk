@@ -13,6 +13,7 @@ PLACED_DEF ?= $(BUILD)/place/place.def
 PLACED_DB ?= $(BUILD)/place/place.odb
 SLICE_SITES ?= $(BUILD)/floorplan/slices.tsv
 CLOCK_TREE_DB ?= $(BUILD)/cts/cts.odb
+CLOCK_TREE_SPEF ?=
 SLVT_INPUT ?= $(PLACED_DEF)
 DESIGN_SETUP ?= flow/lmus/setup.tcl
 
@@ -98,7 +99,8 @@ test-slice-check:
 	$(call expect_fail,$(CHECKS)/slice_check_bad.log,slice-check)
 
 # clock tree insertion, skew and the latency of the two clocks at the bridge, one corner a session
-CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*'
+CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*' \
+    SPEF=$(CLOCK_TREE_SPEF)
 
 clock-tree:
 	@mkdir -p $(CHECKS)
@@ -106,7 +108,8 @@ clock-tree:
 	    > $(CHECKS)/clock_tree_slow.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_slow.log
 	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CORNER=fast $(PNR_RUN) scripts/clock_tree.tcl \
 	    > $(CHECKS)/clock_tree_fast.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_fast.log
-	@grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_slow.log && grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_fast.log
+	@grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_slow.log && grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_fast.log \
+	    || (echo "clock-tree: FAIL, see $(CHECKS)/clock_tree_slow.log and $(CHECKS)/clock_tree_fast.log"; exit 1)
 
 # a stock tree on the placed database, only to see the check run
 clock-tree-trial:

@@ -21,6 +21,9 @@ foreach lib $libs { read_liberty $lib }
 read_db $database
 source flow/lib/rc.tcl
 read_sdc [dict get $mode_sdc func]
+
+# latencies are judged without the constraints' derates, which only sign-off's slack needs
+unset_timing_derate
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
@@ -29,7 +32,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-puts "clock-tree: read $database at the $corner corner, [llength $libs] Liberty files, parasitics $parasitics"
+puts "clock-tree: read $database at the $corner corner, [llength $libs] Liberty files, parasitics $parasitics,\
+    no derates"
 
 # a built tree leaves the clock port with a single load or a few
 set block [ord::get_db_block]
