@@ -77,7 +77,8 @@ test-step-length:
 # threshold flavors
 slvt-share:
 	@mkdir -p $(CHECKS)
-	tclsh scripts/slvt_share.tcl $(SLVT_INPUT) $(SLVT_LIMIT_PCT) > $(CHECKS)/slvt_share.log
+	tclsh scripts/slvt_share.tcl $(SLVT_INPUT) $(SLVT_LIMIT_PCT) > $(CHECKS)/slvt_share.log \
+	    || (cat $(CHECKS)/slvt_share.log; exit 1)
 	$(call expect_pass,$(CHECKS)/slvt_share.log,slvt-share)
 
 test-slvt-share:
@@ -133,7 +134,7 @@ scan-shift: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)
 	DESIGN_SETUP=$(DESIGN_SETUP) SCAN_NETLIST=$(SCAN_NETLIST) CHAIN_LENGTHS=$(CHECKS)/chains.hex \
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1; grep '^scan-chains\|^chain' $(CHECKS)/scan_chains.log
-	@grep -q '^scan-chains: PASS' $(CHECKS)/scan_chains.log
+	@grep -q '^scan-chains: PASS' $(CHECKS)/scan_chains.log || (echo "scan-shift: FAIL, the chains do not trace"; exit 1)
 	$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) scripts/scan_shift.sv \
 	    --top scan_shift +chains=$(CHECKS)/chains.hex > $(CHECKS)/scan_shift.log 2>&1 || (cat $(CHECKS)/scan_shift.log; exit 1)
 	$(call expect_pass,$(CHECKS)/scan_shift.log,scan-shift)

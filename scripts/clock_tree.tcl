@@ -1,4 +1,5 @@
 source $::env(DESIGN_SETUP)
+set_thread_count 4
 set database $::env(CLOCK_TREE_DB)
 set corner $::env(CORNER)
 set insertion_limit $::env(INSERTION_LIMIT_PS)

@@ -1,4 +1,5 @@
 source $::env(DESIGN_SETUP)
+set_thread_count 4
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }

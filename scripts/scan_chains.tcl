@@ -1,4 +1,5 @@
 source $::env(DESIGN_SETUP)
+set_thread_count 4
 set netlist $::env(SCAN_NETLIST)
 set lengths_path $::env(CHAIN_LENGTHS)
 

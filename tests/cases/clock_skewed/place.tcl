@@ -1,4 +1,5 @@
 source $::env(DESIGN_SETUP)
+set_thread_count 4
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib [lrange [corner_libs SS] 0 end-2] { read_liberty $lib }
