@@ -117,12 +117,6 @@
   task automatic read_case();
     int file;
     void'($value$plusargs("case=%s", case_dir));
-    foreach (counts[i])
-      counts[i] = 'x;
-    foreach (pool_words[i])
-      pool_words[i] = 'x;
-    foreach (tput_words[i])
-      tput_words[i] = 'x;
     file = $fopen({case_dir, "/counts.hex"}, "r");
     if (file == 0)
       $fatal(1, "cannot read %s/counts.hex", case_dir);
