@@ -510,6 +510,10 @@ module lmus_tb;
   initial begin : result_driver
     forever begin
       at_drive();
+      if (!core_checks) begin
+        res_ready = 1'b0;
+        continue;
+      end
       if (offer_all) begin
         res_ready = 1'b1;
         continue;
@@ -533,8 +537,9 @@ module lmus_tb;
   initial begin : core_monitor
     forever begin
       at_sample();
-      if (core_checks)
-        check_core_ports();
+      if (!core_checks)
+        continue;
+      check_core_ports();
       take_core_transfers();
     end
   end
