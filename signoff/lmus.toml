@@ -17,6 +17,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# power over the steady stream of eight-user groups, after the tables are written
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # memories, simulated with whole-word models
 [[macro]]
 name = "fakeram_256x64"

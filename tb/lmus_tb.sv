@@ -356,6 +356,7 @@ module lmus_tb;
   int packets_done = 0;
   logic [63:0] extra_results [$];
   longint packet_cycle [MAX_CMD];
+  realtime packet_time [MAX_CMD];
   longint done_cycle [MAX_CMD + 16];
   logic [3:0] status_expect = '0;
   longint kind_seen_cycle [4];
@@ -658,6 +659,7 @@ module lmus_tb;
         void'(extra_results.pop_front());
       else begin
         packet_cycle[res_packet] = core_cycle;
+        packet_time[res_packet] = $realtime;
         res_packet++;
       end
     end else begin
@@ -985,6 +987,8 @@ module lmus_tb;
     figure = (last - first + longint'((figure_groups - 2) / 2)) / longint'(figure_groups - 2);
     $display("eight-user groups %0d to %0d took %0d cycles", groups[2], groups[figure_groups - 1], last - first);
     $display("FIGURE group_cycles %0d", figure);
+    $display("FIGURE power_from_ns %0d", longint'(packet_time[groups[1]]));
+    $display("FIGURE power_to_ns %0d", longint'(packet_time[groups[figure_groups - 1]]));
   endtask
 
   task automatic test_workload();
