@@ -202,7 +202,6 @@ module lmus_tb;
   endfunction
 
   // vectors
-  string case_name = "";
   logic [31:0] counts [8];
   logic [131:0] gram_mem [MAX_GRAM];
   logic [63:0] cmd_mem [MAX_CMD];
@@ -239,7 +238,6 @@ module lmus_tb;
   task automatic load_case(input string name);
     string folder;
     bit at_header;
-    case_name = name;
     folder = {"tests/cases/", name, "/"};
     need_file({folder, "counts.hex"});
     need_file({folder, "gram.hex"});
@@ -343,7 +341,6 @@ module lmus_tb;
   bit cmd_offer_extra = 1'b0;
   int gram_block_beat = 0;
   int gram_blocks = 0;
-  int gram_bad_headers = 0;
   bit block_good = 1'b0;
   logic [2:0] block_subband = '0;
   logic [15:0] block_slot = '0;
@@ -577,7 +574,6 @@ module lmus_tb;
         block_subband = beat[18:16];
         block_slot = beat[55:40];
         if (!block_good) begin
-          gram_bad_headers++;
           status_expect[0] = 1'b1;
           if (kind_seen_cycle[0] < 0)
             kind_seen_cycle[0] = core_cycle;
@@ -886,7 +882,6 @@ module lmus_tb;
     cmd_accepted = 0;
     gram_block_beat = 0;
     gram_blocks = 0;
-    gram_bad_headers = 0;
     res_beat = 0;
     res_packet = 0;
     packet_beat = 0;
@@ -1111,7 +1106,6 @@ module lmus_tb;
     logic [31:0] data;
     logic [31:0] low;
     logic [31:0] high;
-    longint asked;
     set_pace(0, 0, 100, 0, 0);
     load_case("random");
 
@@ -1277,8 +1271,6 @@ module lmus_tb;
 
   // core reset
   task automatic pull_core_reset(input string where);
-    logic [31:0] data;
-    int response;
     at_control();
     rst_core_n = 1'b0;
     core_fall = core_cycle;
