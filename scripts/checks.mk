@@ -8,13 +8,14 @@ WORKLOAD := tests/cases/workload
 
 # inputs of the layout checks, each can be given on the command line
 SYNTH_NETLIST ?= $(BUILD)/synth/lmus.v
-SCAN_NETLIST ?= $(BUILD)/gplace/gplace.v
-PLACED_DEF ?= $(BUILD)/place/place.def
+SCAN_NETLIST ?= $(BUILD)/final/lmus.v
+FINAL_DEF ?= $(BUILD)/final/lmus.def
+FINAL_DB ?= $(BUILD)/final/lmus.odb
 PLACED_DB ?= $(BUILD)/place/place.odb
 SLICE_SITES ?= $(BUILD)/floorplan/slices.tsv
+SLICE_DEF ?= $(FINAL_DEF)
+SLVT_INPUT ?= $(FINAL_DEF)
 CLOCK_TREE_DB ?= $(BUILD)/cts/cts.odb
-CLOCK_TREE_SPEF ?=
-SLVT_INPUT ?= $(PLACED_DEF)
 DESIGN_SETUP ?= flow/lmus/setup.tcl
 
 SLVT_LIMIT_PCT := 28
@@ -22,10 +23,10 @@ STEP_LIMIT_CYCLES := 16
 SLICE_LIMIT_UM := 1.0
 
 .PHONY: checks test-checks reset-xcheck reset-xcheck-netlist test-reset-xcheck step-length test-step-length \
-        slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-trial test-clock-tree \
+        slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-final clock-tree-trial test-clock-tree \
         scan-shift test-scan-shift
 
-checks: reset-xcheck step-length slvt-share slice-check scan-shift clock-tree
+checks: reset-xcheck reset-xcheck-netlist step-length slvt-share slice-check scan-shift clock-tree clock-tree-final
 test-checks: test-reset-xcheck test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree
 
 $(CELL_MODELS) &: scripts/cell_models.tcl
@@ -89,7 +90,7 @@ test-slvt-share:
 # sliced registers against their scripted sites
 slice-check:
 	@mkdir -p $(CHECKS)
-	tclsh scripts/slice_check.tcl $(SLICE_SITES) $(PLACED_DEF) $(SLICE_LIMIT_UM) > $(CHECKS)/slice_check.log \
+	tclsh scripts/slice_check.tcl $(SLICE_SITES) $(SLICE_DEF) $(SLICE_LIMIT_UM) > $(CHECKS)/slice_check.log \
 	    || (cat $(CHECKS)/slice_check.log; exit 1)
 	$(call expect_pass,$(CHECKS)/slice_check.log,slice-check)
 
@@ -100,17 +101,19 @@ test-slice-check:
 	$(call expect_fail,$(CHECKS)/slice_check_bad.log,slice-check)
 
 # clock tree insertion, skew and the latency of the two clocks at the bridge, one corner a session
-CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*' \
-    SPEF=$(CLOCK_TREE_SPEF)
+CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*'
 
 clock-tree:
 	@mkdir -p $(CHECKS)
-	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
+	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) WORK_DIR=$(CHECKS) CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
 	    > $(CHECKS)/clock_tree_slow.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_slow.log
-	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CORNER=fast $(PNR_RUN) scripts/clock_tree.tcl \
+	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) WORK_DIR=$(CHECKS) CORNER=fast $(PNR_RUN) scripts/clock_tree.tcl \
 	    > $(CHECKS)/clock_tree_fast.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_fast.log
 	@grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_slow.log && grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_fast.log \
 	    || (echo "clock-tree: FAIL, see $(CHECKS)/clock_tree_slow.log and $(CHECKS)/clock_tree_fast.log"; exit 1)
+
+clock-tree-final:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-tree CLOCK_TREE_DB=$(FINAL_DB) CHECKS=$(CHECKS)/final
 
 # a stock tree on the placed database, only to see the check run
 clock-tree-trial:
@@ -123,7 +126,7 @@ test-clock-tree:
 	@mkdir -p $(CHECKS)
 	DESIGN_SETUP=$(DESIGN_SETUP) OUT_DB=$(CHECKS)/clock_skewed.odb $(PNR_RUN) tests/cases/clock_skewed/place.tcl \
 	    > $(CHECKS)/clock_skewed_place.log 2>&1 || (tail -20 $(CHECKS)/clock_skewed_place.log; exit 1)
-	-$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CHECKS)/clock_skewed.odb CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
+	-$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CHECKS)/clock_skewed.odb WORK_DIR=$(CHECKS) CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
 	    > $(CHECKS)/clock_tree_bad.log 2>&1
 	@grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_bad.log
 	@grep -q '^clock-tree: FAIL, 1 of 2 limits' $(CHECKS)/clock_tree_bad.log || (echo "clock-tree: the bad input was not caught"; exit 1)

@@ -18,7 +18,8 @@ if {![file readable $database]} { fail "cannot read $database" }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 set libs [corner_libs [dict get $corner_names $corner]]
-foreach lib $libs { read_liberty $lib }
+define_corners $corner
+foreach lib $libs { read_liberty -corner $corner $lib }
 read_db $database
 source flow/lib/rc.tcl
 read_sdc [dict get $mode_sdc func]
@@ -26,15 +27,28 @@ read_sdc [dict get $mode_sdc func]
 # latencies are judged without the constraints' derates, which only sign-off's slack needs
 unset_timing_derate
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    set parasitics "extracted, $::env(SPEF)"
+
+# a routed database is extracted, an earlier one estimated from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    # timing sees the extraction only once it has gone through a SPEF file
+    set spef [file join $::env(WORK_DIR) clock_tree_$corner.spef]
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted from the routing"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
 puts "clock-tree: read $database at the $corner corner, [llength $libs] Liberty files, parasitics $parasitics,\
-    no derates"
+    clocks and port drivers from [dict get $mode_sdc func] without its derates"
 
 # a built tree leaves the clock port with a single load or a few
 set block [ord::get_db_block]
