@@ -5,6 +5,7 @@ EQUIV_TOOL := eqcheck
 
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -exit
+export PNR_OPTIONS := tools/pnr_options.tcl
 EQUIV_RUN = bash tools/eqcheck.sh
 
 # an SDC line that names nothing is only a warning in both tools, so their logs are searched for it
