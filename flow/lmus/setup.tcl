@@ -11,7 +11,9 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
 set macro_cells {fakeram_256x64 fakeram7_256x32}
 set macro_lefs [lmap cell $macro_cells { file join $platform_dir lef $cell.lef }]
+set rc_rules $platform_dir/rcx_patterns.rules
 set macro_libs [lmap cell $macro_cells { file join $platform_dir lib NLDM $cell.lib }]
+set cell_gds [lmap tag $vt_tags { file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds }]
 
 proc corner_libs {corner} {
     set libs {}
@@ -23,6 +25,7 @@ proc corner_libs {corner} {
     concat $libs $::macro_libs
 }
 set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
 
 # cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and flops of the other flavors would mix Vt at the clock pins
@@ -83,6 +86,26 @@ set slice_count 36
 set slice_pitch 1.62
 set slice_rows_per_entry 2
 set loader_room 8.0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+# the tree builder's bound holds a reserve for routing inside it, so it sits below the 80 ps limit
+set clock_skew_bound 60
+set clock_root_rule spaced_root
+set crossing_registers {u_axil.*}
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set hold_margin 10
+set macro_hold_margin 20
+# the constraints' hold uncertainty, to which the memories' margin is added
+set hold_uncertainty 8
+
+# routing
+set layer_adjustments {M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
+# 2% of the clk_core period
+set route_slack_floor 25
+# each flavor's own, since the filler placer keeps every row's implant
+set fill_cells [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
 
 # threads
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] read.tcl]
+read_db $::env(PREVIOUS_DB)
+source [file join [file dirname [info script]] rc.tcl]
+read_sdc [dict get $mode_sdc $flow_mode]
+source $::env(DESIGN_DIR)/clock.tcl
+set block [ord::get_db_block]
+
+# tree from the southwest pins, memories off
+set detached [detach_macro_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$clock_tree_options
+attach_macro_clocks $detached clk_core
+
+# double spacing on the trunk
+# the kit's width tables have no double width on M2 to M7 (M4 steps from 0.024 to 0.12 um), and the router writes a
+# wider rule as a taper without its spacing, so the rule widens the spacing alone
+create_ndr -name $clock_root_rule -spacing {*2}
+set root_nets [concat [clock_root_nets clk_core] [clock_root_nets clk_cfg]]
+foreach net $root_nets { assign_ndr -ndr $clock_root_rule -net [$net getName] }
+puts "clock: rule $clock_root_rule on [llength $root_nets] root nets"
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc [dict get $mode_sdc $flow_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_crossing $crossing_registers $clock_delay_cell 15.0
+detailed_placement
+
+# setup and hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+set before [llength [$block getInsts]]
+memory_hold_margin $macro_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "clock: [expr {[llength [$block getInsts]] - $before}] cells added by hold repair in func"
+
+# shift paths with the scan enable free, so that every chain step is timed at both edges
+set before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+memory_hold_margin 0
+puts "clock: [expr {[llength [$block getInsts]] - $before}] cells added by hold repair for shift"
+detailed_placement
+check_placement -verbose
+
+write_db $build/cts.odb
+write_def $build/cts.def
+write_verilog $build/cts.v

@@ -1,0 +1,150 @@
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm clk]
+        if {$iterm ne "NULL"} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+# the tree builder gives the memories a tree of their own, clocked well ahead of the registers, so they leave before
+# the build and join the register tree after it
+proc detach_macro_clocks {} {
+    set detached {}
+    foreach iterm [macro_clock_pins] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend detached [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+    puts "clock: [llength $detached] memory clock pins taken off the tree"
+    return $detached
+}
+
+# nets reached from a clock port through buffers alone, none behind a clock gate
+proc ungated_clock_nets {port} {
+    set block [ord::get_db_block]
+    set frontier [list [[$block findBTerm $port] getNet]]
+    set reached {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            lappend reached $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+        set frontier $next
+    }
+    return $reached
+}
+
+# each memory gets a buffer of its own beside its pin, a twin of the nearest ungated leaf buffer on the same parent
+# net, so it is clocked with the registers around it; hung on a leaf net, a far memory slowed that leaf's registers
+proc attach_macro_clocks {detached port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves {}
+    foreach net [ungated_clock_nets $port] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+        }
+        if {!$registers} continue
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaves [list $x $y [$driver getInst]]
+    }
+    if {![llength $leaves]} { error "clock: no ungated leaf buffer on $port" }
+    set index 0
+    foreach item $detached {
+        lassign $item iterm old_name
+        lassign [$iterm getAvgXY] found px py
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf x y buffer
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        set macro [[$iterm getInst] getBBox]
+        set outside [expr {$px - [$macro xMin] < [$macro xMax] - $px ? -3 : 3}]
+        set twin [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect [[$best findITerm A] getNet]
+        [$twin findITerm Y] connect $net
+        $iterm connect $net
+        $twin setLocation [expr {$px + $outside * $dbu}] $py
+        $twin setPlacementStatus PLACED
+        puts [format "clock: %s/clk on its own %s, beside %s %.1f um away" [[$iterm getInst] getName] \
+            [[$best getMaster] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        incr index
+    }
+    detailed_placement
+}
+
+# nets of the tree that feed only other tree cells, from the port down
+proc clock_root_nets {port} {
+    set roots {}
+    foreach net [ungated_clock_nets $port] {
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
+        }
+        if {$trunk} { lappend roots $net }
+    }
+    return $roots
+}
+
+# mean late clock arrival over register clock pins that match a name pattern
+proc mean_latency {clock pattern} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {![string match $pattern $name] || [string match *fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} { error "clock: no $clock register matches $pattern" }
+    expr {$total / $count}
+}
+
+# clk_cfg reaches its few registers early, so buffers at its pin bring it to the clk_core latency at the crossing
+proc balance_crossing {pattern cell first_step} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm clk_cfg]
+    lassign [$port getFirstPinLocation] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set first_gap [expr {[mean_latency clk_core $pattern] - [mean_latency clk_cfg $pattern]}]
+    set step $first_step
+    set added 0
+    while {$added < 40} {
+        set before [mean_latency clk_cfg $pattern]
+        if {[mean_latency clk_core $pattern] - $before < $step / 2} break
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -buffer_name clk_cfg_delay -net_name clk_cfg_delay \
+            -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu) + 1.0 + $added * 0.27}]]
+        estimate_parasitics -placement
+        set step [expr {[mean_latency clk_cfg $pattern] - $before}]
+        incr added
+    }
+    puts [format "clock: clk_cfg behind clk_core by %.1f ps at the crossing, %d delay buffers, now %.1f ps" \
+        $first_gap $added [expr {[mean_latency clk_core $pattern] - [mean_latency clk_cfg $pattern]}]]
+}
+
+# the memories' hold times are large, and the wire from a leaf buffer to the memory's clock pin reads longer once
+# extracted than estimated, so hold repair keeps this much more in hand at the memories alone
+proc memory_hold_margin {margin} {
+    set pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] $pins
+}
