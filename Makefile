@@ -15,10 +15,11 @@ FLOW_LIB := flow/lib/read.tcl flow/lib/rc.tcl
 DESIGN_SCRIPTS := $(wildcard flow/lmus/*.tcl)
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan gplace place ci-flow eqcheck early check-floorplan test-check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan gplace place cts route final views signoff ci-flow eqcheck early check-floorplan \
+        test-check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: views
 
 # a stage reruns only when the checksum of its inputs changes
 $(BUILD)/%.sum: FORCE
@@ -56,12 +57,77 @@ $(BUILD)/place/place.odb: $(BUILD)/place.sum
 	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/gplace/gplace.odb $(PNR_RUN) flow/lib/place.tcl > $(@D)/place.log 2>&1 \
 	    || (tail -30 $(@D)/place.log; exit 1)
 
-# slack per mode
-$(BUILD)/place/timing_%.rpt: $(BUILD)/place/place.odb flow/lib/report.tcl
-	STAGE_DIR=$(@D) PREVIOUS_DB=$< MODE=$* $(PNR_RUN) flow/lib/report.tcl > $(@D)/timing_$*.log 2>&1 \
-	    || (tail -30 $(@D)/timing_$*.log; exit 1)
-place: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
-	@grep -h "^mode" $^
+# slack per mode and corner, at the slow corner alone before the tree
+CORNERS := slow fast
+define timing_report
+$(BUILD)/$(1)/timing_$(2)_$(3).rpt: $(BUILD)/$(1)/$(4) flow/lib/report.tcl
+	STAGE=$(1) STAGE_DIR=$$(@D) PREVIOUS_DB=$$< MODE=$(2) CORNERS=$(3) $$(PNR_RUN) flow/lib/report.tcl \
+	    > $$(@D)/timing_$(2)_$(3).log 2>&1 || (tail -30 $$(@D)/timing_$(2)_$(3).log; exit 1)
+endef
+$(foreach mode,$(MODES),$(eval $(call timing_report,place,$(mode),slow,place.odb)))
+$(foreach stage,cts route,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+    $(eval $(call timing_report,$(stage),$(mode),$(corner),$(stage).odb)))))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_report,final,$(mode),$(corner),lmus.odb))))
+STAGE_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(2),$(BUILD)/$(1)/timing_$(mode)_$(corner).rpt))
+
+place: $(call STAGE_REPORTS,place,slow)
+	@cat $^
+
+# clock tree, then repair at both corners
+$(BUILD)/cts.sum: $(BUILD)/place/place.odb flow/lib/cts.tcl $(FLOW_LIB) $(DESIGN_SCRIPTS) $(SDC) tools/tools.mk
+$(BUILD)/cts/cts.odb: $(BUILD)/cts.sum
+	@mkdir -p $(@D)
+	CORNERS="$(CORNERS)" STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/place/place.odb $(PNR_RUN) flow/lib/cts.tcl \
+	    > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
+cts: $(call STAGE_REPORTS,cts,$(CORNERS))
+	@grep -h "^clock:" $(BUILD)/cts/cts.log | grep -v " on clknet"
+	@cat $^
+
+# global and detailed routing, fill
+$(BUILD)/route.sum: $(BUILD)/cts/cts.odb flow/lib/route.tcl $(FLOW_LIB) $(DESIGN_SCRIPTS) $(SDC) tools/tools.mk
+$(BUILD)/route/route.odb: $(BUILD)/route.sum
+	@mkdir -p $(@D)
+	CORNERS="$(CORNERS)" STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/cts/cts.odb $(PNR_RUN) flow/lib/route.tcl \
+	    > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
+route: $(call STAGE_REPORTS,route,$(CORNERS))
+	@grep -h "^route:\|GRT-9010\|GRT-9011" $(BUILD)/route/route.log
+	@cat $^
+
+# final database, netlist, GDS and picture
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+SETTING = $(shell echo 'source $(DESIGN_SETUP); puts [join $$$(1)]' | tclsh)
+$(BUILD)/final.sum: $(BUILD)/route/route.odb flow/lib/final.tcl flow/lib/merge_gds.py flow/lib/picture.py $(FLOW_LIB) \
+    $(DESIGN_SETUP) tools/tools.mk
+$(BUILD)/final/lmus.odb: $(BUILD)/final.sum
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/route/route.odb $(PNR_RUN) flow/lib/final.tcl > $(@D)/final.log 2>&1 \
+	    || (tail -30 $(@D)/final.log; exit 1)
+	python3 flow/lib/merge_gds.py --def $(@D)/lmus.def --top lmus --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(call SETTING,tech_lef) $(call SETTING,cell_lefs) $(call SETTING,macro_lefs) \
+	    --gds $(call SETTING,cell_gds) --empty $(call SETTING,macro_cells) --out $(@D)/lmus.gds \
+	    > $(@D)/merge.log 2>&1 || (tail -30 $(@D)/merge.log; exit 1)
+	python3 flow/lib/picture.py --gds $(@D)/lmus.gds --width 600 \
+	    --out doc/layout.png > $(@D)/picture.log 2>&1 || (tail -30 $(@D)/picture.log; exit 1)
+final: $(call STAGE_REPORTS,final,$(CORNERS))
+	@cat $^
+
+# hand-off views, one corner a session, from constraints without the slow library's drivers
+VIEWS = $(BUILD)/views
+$(VIEWS)/lmus_func_views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/lmus_%.lib: $(BUILD)/final/lmus.odb $(VIEWS)/lmus_func_views.sdc flow/lib/views.tcl
+	STAGE_DIR=$(@D) PREVIOUS_DB=$< CORNERS=$* VIEW_SDC=$(VIEWS)/lmus_func_views.sdc $(PNR_RUN) flow/lib/views.tcl \
+	    > $(@D)/views_$*.log 2>&1 || (tail -30 $(@D)/views_$*.log; exit 1)
+views: $(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(corner).lib) final
+	cp $(SDC) $(VIEWS)/
+	@ls $(VIEWS)
+
+# every stage from a clean checkout, then the whole sign-off and the own checks
+OWN_CHECKS ?=
+signoff: views
+	signoff run signoff/lmus.toml
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS))
 
 # continuous integration: constraints, placement and grid after global placement
 $(BUILD)/gplace/checks_%.log: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
