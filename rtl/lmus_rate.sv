@@ -368,7 +368,9 @@ module lmus_rate (
         if (core_rst || grp_load)
           order_q <= 24'd0;
         else
-          order_q[3*rate_rank_q +: 3] <= rate_pos_q;
+          for (int rank = 0; rank < 8; rank++)
+            if (rate_rank_q == 3'(rank))
+              order_q[3*rank +: 3] <= rate_pos_q;
       end
 
       assign position_sum[s][k]  = sum_q;
