@@ -404,7 +404,24 @@ module lmus_axil (
   assign tp_wdata = core_wdata_q;
 
   // the bridge handshake
-  assert property (@(posedge clk_core) disable iff (core_rst) bridge_ack_q |-> core_state_q == CORE_ACK);
-  assert property (@(posedge clk_cfg) disable iff (cfg_rst) $rose(bridge_req_q) |-> !$past(bridge_ack_q));
+  // read by the assertions alone, so synthesis drops them. The synchronized resets start random and act from the
+  // second edge, so the assertions wait for a reset to be seen, and a two-state bit starts at 0 where logic is random.
+  bit core_reset_seen_q;
+  bit cfg_reset_seen_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst)
+      core_reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (cfg_rst)
+      cfg_reset_seen_q <= 1'b1;
+  end
+
+  assert property (@(posedge clk_core) disable iff (core_rst || !core_reset_seen_q)
+    bridge_ack_q |-> core_state_q == CORE_ACK);
+  assert property (@(posedge clk_cfg) disable iff (cfg_rst || !cfg_reset_seen_q)
+    $rose(bridge_req_q) |-> !$past(bridge_ack_q));
 
 endmodule

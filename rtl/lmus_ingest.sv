@@ -363,8 +363,17 @@ module lmus_ingest (
   assign wr_data       = wr_data_q;
   assign ev_bad_header = bad_header_q;
 
+  // read by the assertions alone, so synthesis drops it. The synchronized reset starts random and acts from the
+  // second edge, so the assertions wait for a reset to be seen, and a two-state bit starts at 0 where logic is random.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      reset_seen_q <= 1'b1;
+  end
+
   // a waiting write keeps its request
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst || !reset_seen_q)
     wr_valid && !wr_ready |=> wr_valid && $stable(wr_bank) && $stable(wr_addr) && $stable(wr_data));
 
 endmodule

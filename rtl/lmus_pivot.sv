@@ -629,9 +629,18 @@ module lmus_pivot #(
                                      - 38'(update_carry_q[1]));
   end
 
+  // read by the assertions alone, so synthesis drops it. The synchronized reset starts random and acts from the
+  // second edge, so the assertions wait for a reset to be seen, and a two-state bit starts at 0 where logic is random.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      reset_seen_q <= 1'b1;
+  end
+
   // column complete by step cycle 10
   for (genvar c = 0; c < 2; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst || !reset_seen_q)
       active[c] && !starting[c] && step_cycle[c] == 4'd10 |-> picked_q[c] == remain[c]);
   end
 

@@ -619,8 +619,17 @@ module lmus_rate (
   assign res_last  = res_last_q;
   assign ev_result = result_event_q;
 
+  // read by the assertions alone, so synthesis drops it. The synchronized reset starts random and acts from the
+  // second edge, so the assertions wait for a reset to be seen, and a two-state bit starts at 0 where logic is random.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      reset_seen_q <= 1'b1;
+  end
+
   // a set is started only when free, and its pivots come between its start and its end
-  assert property (@(posedge clk) disable iff (core_rst) grp_valid |-> !busy_q[grp_set]);
-  assert property (@(posedge clk) disable iff (core_rst) piv_valid |-> busy_q[piv_set] && !ended_q[piv_set]);
+  assert property (@(posedge clk) disable iff (core_rst || !reset_seen_q) grp_valid |-> !busy_q[grp_set]);
+  assert property (@(posedge clk) disable iff (core_rst || !reset_seen_q) piv_valid |-> busy_q[piv_set] && !ended_q[piv_set]);
 
 endmodule

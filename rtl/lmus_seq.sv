@@ -830,6 +830,15 @@ module lmus_seq #(
     assign issue_column[k] = pair[2:0];
   end
 
+  // read by the assertions alone, so synthesis drops it. The synchronized reset starts random and acts from the
+  // second edge, so the assertions wait for a reset to be seen, and a two-state bit starts at 0 where logic is random.
+  bit reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      reset_seen_q <= 1'b1;
+  end
+
   // context state
   for (genvar c = 0; c < 2; c++) begin : g_context
     logic [7:0]  remain_after;
@@ -912,12 +921,12 @@ module lmus_seq #(
         cycles_q <= cycles_q + 5'd1;
     end
 
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst || !reset_seen_q)
       state_q[c] == RUN && step_cycle[c] == 4'd11 |-> (todo[c] & ~issued[c]) == 28'd0);
     // elimination step of at most 16 cycles
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst || !reset_seen_q)
       state_q[c] == RUN |-> cycles_q < 5'd16);
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst || !reset_seen_q)
       state_q[c] == IDLE |-> todo_q[c] == 28'd0 && pending_q[c] == 28'd0);
   end
 
