@@ -15,7 +15,7 @@ FLOW_LIB := flow/lib/read.tcl flow/lib/rc.tcl
 DESIGN_SCRIPTS := $(wildcard flow/lmus/*.tcl)
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan gplace place cts route final views signoff ci-flow eqcheck early check-floorplan \
+.PHONY: ci model-test function all synth floorplan gplace place cts route final views signoff ci-flow eqcheck early check-floorplan \
         test-check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -124,7 +124,7 @@ views: $(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(corner).lib) final
 	@ls $(VIEWS)
 
 # every stage from a clean checkout, then the whole sign-off and the own checks
-OWN_CHECKS ?=
+OWN_CHECKS ?= checks test-checks
 signoff: views
 	signoff run signoff/lmus.toml
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS))
@@ -167,3 +167,29 @@ test-check-floorplan:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# model and function: model tests, then the bench and its mutants on the RTL
+model-test:
+	python3 -m pytest -q model
+
+function:
+	signoff run signoff/lmus.toml --only lock,design,bench,mutants --out build/ci/function
+
+# everything that continuous integration runs, each step counted, none skipped after a failure
+CI_STEPS := model-test function ci-flow eqcheck early test-check-floorplan reset-xcheck step-length test-checks
+CI_LAYOUT_CHECKS := slvt-share slice-check reset-xcheck-netlist scan-shift
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS) $(CI_LAYOUT_CHECKS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step SLVT_INPUT=$(BUILD)/gplace/gplace.def \
+	            SLICE_DEF=$(BUILD)/gplace/gplace.def SCAN_NETLIST=$(BUILD)/gplace/gplace.v; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+include scripts/checks.mk
