@@ -242,9 +242,48 @@ def zero_pivot(entries, sigma2):
     raise ValueError("no singular pair found")
 
 
+BOUND_SIGMA2 = 200
+TIE_USERS = [3, 7, 12]
+BOUND_USERS = [0, 1, 2]
+
+
+def bound_entries(entries, turn):
+    entries = list(entries)
+
+    # The pivot 65856 normalizes to x = 0x20280, in the first seed interval. B's coupling is one at which the last
+    # bit of the mantissa moves B's remaining diagonal, and C is set to tie with it, so the order hangs on that bit.
+    a, b, c = TIE_USERS
+    entries[pool_entry(a, a)] = (65856 // 2 - BOUND_SIGMA2, 0)
+    entries[pool_entry(b, b)] = (20000, 0)
+    entries[pool_entry(a, b)] = (14466, 0)
+    entries[pool_entry(a, c)] = (0, 0)
+    entries[pool_entry(b, c)] = (0, 0)
+    entries[pool_entry(c, c)] = (0, 0)
+    remaining = subband(entries, BOUND_SIGMA2, [a, b]).pivots[1]
+    if remaining % 2:
+        raise ValueError("the tie needs an even remaining diagonal")
+    entries[pool_entry(c, c)] = (remaining // 2 - BOUND_SIGMA2, 0)
+    tie = subband(entries, BOUND_SIGMA2, TIE_USERS)
+    if (tie.order, tie.pivots[1], tie.pivots[2]) != ([0, 1, 2], remaining, remaining):
+        raise ValueError("no tie after the first pivot")
+
+    # The pivot 16000 gives scaled entries of 524445, just past 2^19, which saturate to 131071. The column goes on
+    # the real part of one user and the imaginary part of the other, swapped in every other subband.
+    p, q, r = BOUND_USERS
+    column = [(32010, 0), (0, -32010)]
+    entries[pool_entry(p, p)] = (16000 // 2 - BOUND_SIGMA2, 0)
+    entries[pool_entry(q, q)] = (6000, 0)
+    entries[pool_entry(r, r)] = (6000, 0)
+    entries[pool_entry(p, q)] = column[turn]
+    entries[pool_entry(p, r)] = column[1 - turn]
+    entries[pool_entry(q, r)] = (0, 0)
+    return entries
+
+
 def errors():
     case = Case("errors", 505, "malformed commands, bad headers, a dropped block, order of results around errors, "
-                               "extreme values and the weak pair")
+                               "extreme values, the weak pair, a pivot tie that hangs on the reciprocal's last bit "
+                               "and scaled columns just past their bound")
     rng = case.rng
 
     # slot 0 with bad and repeated headers
@@ -324,6 +363,14 @@ def errors():
     case.command(3, [14, 15, 13])
     case.command(3, [15, 14])
     case.command(3, [2, 14, 9, 15, 13, 0, 7, 11])
+    # slot 4 at the reciprocal's last bit and the scaled column's bound
+    for b in range(SUBBANDS):
+        entries, _ = case.realistic()
+        case.block(b, 4, BOUND_SIGMA2, bound_entries(entries, b % 2))
+    case.command(4, TIE_USERS)
+    case.command(4, BOUND_USERS[:2])
+    case.command(4, BOUND_USERS)
+
     case.events = Counter()
     case.solve()
     missing = [item.command.slot for item in case.outcomes if item.missing]

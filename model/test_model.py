@@ -5,9 +5,10 @@ import numpy as np
 import pytest
 
 import gen_tables
+import gen_vectors
 from lmus_model import (LOG_FRAC, RECIP_SEED, Command, Deadlock, block_beats, command_word, eliminate, load_group,
-                        log2_fixed, newer, pool_entry, rate, read_case, recip_mantissa, reciprocal, rhe, run_case,
-                        subband)
+                        log2_fixed, newer, pool_entry, product, rate, read_case, recip_mantissa, reciprocal, rhe,
+                        run_case, scale, subband)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -83,6 +84,29 @@ def test_weak_pair():
 
     # a squared column entry rounded like a product would lose the whole term
     assert rhe(160 * 160, 17) == 0
+
+
+def test_bound_groups():
+    entries = gen_vectors.bound_entries([(0, 0)] * 136, 0)
+    sigma2 = gen_vectors.BOUND_SIGMA2
+
+    # the tie pivot sits in the first seed interval, and a mantissa one higher breaks the tie
+    m, s = reciprocal(65856)
+    assert ((65856 << (17 - s)) >> 10) & 0x7F == 0
+    tie = subband(entries, sigma2, gen_vectors.TIE_USERS)
+    column = 2 * 14466
+    shifted = 2 * 20000 + 2 * sigma2 - product(scale(column, m + 1, s), column)
+    assert shifted != tie.pivots[1] == tie.pivots[2]
+
+    # scaled entries just past 2^19 saturate, and the other user keeps its diagonal
+    m, s = reciprocal(16000)
+    raw = rhe(2 * 32010 * m, s)
+    assert 1 << 19 <= raw < (1 << 19) + (1 << 17)
+    assert scale(2 * 32010, m, s) == 131071
+    for turn in (0, 1):
+        entries = gen_vectors.bound_entries([(0, 0)] * 136, turn)
+        result = subband(entries, sigma2, gen_vectors.BOUND_USERS[:2])
+        assert result.order == [0, 1] and result.pivots[1] < 0 and result.rates[1] == 0
 
 
 def test_hand_two_by_two():
