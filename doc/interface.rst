@@ -114,7 +114,8 @@ Ports
      - scan chains 0 to 14 on ``clk_core``, chain 15 on ``clk_cfg``
 
 Every valid/ready pair transfers a beat on a rising clock edge where both are high. A source must not withdraw valid or
-change its data before the transfer. ``axi_awprot`` and ``axi_arprot`` are ignored.
+change its data before the transfer. ``axi_awprot`` and ``axi_arprot`` are ignored, and so are address bits 1:0, since
+every register and table word is 32 bits wide and written by byte strobes.
 
 Gram stream
 -----------

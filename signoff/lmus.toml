@@ -51,3 +51,9 @@ scheme = "reset"
 from = ["rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous pin, taken into the clk_cfg domain by the two-stage synchronizer u_cfg_reset"
+
+# inputs that the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "the port ignores the protection bits, and every register and table word is 32 bits wide, so address bits 1:0 select nothing (interface description, Ports)"
