@@ -343,3 +343,47 @@ inverted output, so every chain inverts. No chain ends on a synchronizer's first
 
 The block is flat, with one sign-off level. Flat timing across a hierarchy therefore does not apply.
 
+Floorplan
+---------
+
+The die is 3 high by 2 wide, with the long sides east and west, and the core is inset from it by 2.16 um on every side
+(eight rows of 0.27 um). The core is sized for 54% starting utilization, counted as the standard cells of the
+scan-inserted netlist (every flop as its scan twin) plus the nine macros, over the core. With the core ``w`` wide and
+``h = 1.5 w + m`` high for a margin ``m``, so that the die keeps the 3:2 ratio, ``1.5 w^2 + m w`` equals that area.
+The trial placement run (runs/01-trial-placement.rst) gave 8,259 um2 of cells and 5,969 um2 of macros, so the core is
+131.868 by 200.070 um and the die 136.188 by 204.390 um (aspect 1.5008).
+
+::
+
+                 north: cmd_* (west half)             res_* (east half)
+   +------------------------------------------------------------------------+
+   |  command queue, rate unit, metric        |  bank 3  |  bank 7  |        |
+   |                                          |          |          |        |
+   | table   lane 0                           |  bank 2  |  bank 6  | ingest |
+   | SRAM    register file, 36 bit slices     |          |          |  18 um |
+   | (MY)    lane 1                   loader  |  bank 1  |  bank 5  |  strip |
+   |                                          |          |          |        |
+   |  sequencer, pivot unit                   |  bank 0  |  bank 4  |  gram  |
+   |  AXI port                                |   (R0)   |   (MY)   |  pins  |
+   +------------------------------------------------------------------------+
+   southwest: clocks, resets, scan                   south: axi_*
+
+The eight banks (16.72 by 42 um each) stand in two columns of four, back to back, on the east side. The inner column
+(subbands 0 to 3) is R0, with its pins on the west edge facing the loader. The outer column (subbands 4 to 7) is MY, with
+its pins on the east edge facing an 18 um strip along the core's east edge, which holds the Gram input registers, the
+ingest write path and the outer banks' read registers. With the 2 um macro halo the strip's rows are 16 um long, over
+the 14 um that a row needs to get taps. Four banks and three gaps of 4 um take 180 um of the 200 um core height, and the
+gaps would shrink to the halos in a core under 186 um. The throughput table (8.36 by 42 um) stands against the west
+edge, mirrored so that its pins face east, midway up the core between the AXI logic and the rate unit.
+
+The register file and the lane pipeline registers are placed by ``flow/lmus/slices.tcl`` in 36 bit-ordered slices at a
+pitch of 1.62 um, one slice per bit of the 36-bit entry, with lane 1 below, both contexts of the register file stacked,
+and lane 0 above. The slices fill the band between the table and the inner banks, less room for the loader. The script
+finds the registers by name, fixes them, and writes their sites, which a check compares with the final layout (within
+1 um). Each register-file entry has one clock gate per quarter of the slices, so no gated net spans more than nine
+slices.
+
+Pins: the Gram stream on the east edge, the command on the west half of the north edge, the result on its east half, the
+AXI4-Lite port on the south edge, and clocks, resets and scan within 20 um of the southwest corner. Signals route on M2
+to M7. Taps stand every 25 um, inside the kit's 30 um rule.
+
