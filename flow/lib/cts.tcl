@@ -43,6 +43,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 memory_hold_margin 0
 puts "clock: [expr {[llength [$block getInsts]] - $before}] cells added by hold repair for shift"
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,8 @@ read_db $::env(PREVIOUS_DB)
 source [file join [file dirname [info script]] rc.tcl]
 read_sdc [dict get $mode_sdc $flow_mode]
 
+# a buffer at every port that switches, as the sign-off's electrical check asks
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -101,6 +101,8 @@ set macro_hold_margin 20
 set hold_uncertainty 8
 
 # routing
+# percent of the slew and load limits kept in hand for extraction
+set slew_margin 10
 set layer_adjustments {M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
 # 2% of the clk_core period
 set route_slack_floor 25
