@@ -106,14 +106,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $pdn_strap_width -pitch $pdn_strap_pitch -offset [expr {$pdn_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-# the stack's default cut pitch breaks via spacing on the upper layers
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# the stack's default cut pitch breaks via spacing on the upper layers, and more than four columns under a strap
+# make its M7 pads wider than the layer's 0.64 um
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 # M8 straps only over the macros, where there are no rails: over a rail the grid builder drops the stack up to M9
 define_pdn_grid -name macros -macro -cells [list $bank_cell $table_cell] -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M8 -width $pdn_strap_width -pitch $pdn_strap_pitch -offset [expr {$pdn_strap_pitch / 4}]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_stripe -grid macros -layer M8 -width $pdn_strap_width -pitch $pdn_macro_strap_pitch \
+    -offset [expr {$pdn_macro_strap_pitch / 4}]
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 

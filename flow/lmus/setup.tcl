@@ -60,9 +60,12 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set signal_layers M2-M7
 set place_density 0.65
-# power straps, 20 rail pairs apart
+# power straps, each net's 10 rail pairs apart, so that no point of a memory's M4 supply pins lies more than 2.7 um
+# from a via stack of its net
 set pdn_strap_width 1.6
-set pdn_strap_pitch 10.8
+set pdn_strap_pitch 5.4
+# M8 over the memories keeps twice that: at 5.4 um the grid builder left the memories' VDD pins without a stack
+set pdn_macro_strap_pitch 10.8
 
 # scan
 set core_chains 15
