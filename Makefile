@@ -126,8 +126,9 @@ views: $(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(corner).lib) final
 # every stage from a clean checkout, then the whole sign-off and the own checks
 OWN_CHECKS ?= checks test-checks
 signoff: views
-	signoff run signoff/lmus.toml
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS))
+	signoff run signoff/lmus.toml; verdict=$$?; \
+	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || verdict=1;) \
+	    exit $$verdict
 
 # continuous integration: constraints, placement and grid after global placement
 $(BUILD)/gplace/checks_%.log: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
