@@ -125,8 +125,9 @@ views: $(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(corner).lib) final
 
 # every stage from a clean checkout, then the whole sign-off and the own checks
 OWN_CHECKS ?= checks test-checks
+SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run signoff/lmus.toml; verdict=$$?; \
+	set -o pipefail; signoff run signoff/lmus.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; verdict=$$?; \
 	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || verdict=1;) \
 	    exit $$verdict
 
@@ -169,12 +170,12 @@ test-check-floorplan:
 clean-flow:
 	rm -rf $(BUILD)
 
-# model and function: model tests, then the bench and its mutants on the RTL
+# model and function: model tests, then the bench, its coverage and its mutants on the RTL
 model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run signoff/lmus.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/lmus.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # everything that continuous integration runs, each step counted, none skipped after a failure
 CI_STEPS := model-test function ci-flow eqcheck early test-check-floorplan reset-xcheck step-length test-checks
