@@ -48,10 +48,10 @@ Diagnosis and fixes:
   is now a loop over the eight ranks, the same function in a form that every reader takes alike (commit ec5fc25).
 - structure: the ten inputs are the AXI protection bits and address bits 1:0, which the interface description now
   states are ignored. They are listed under ``[[allow]]`` with that reason.
-- ir: the worst drop sat at bank 0, whose supply reaches the M9 straps only through the M8 straps over the macros.
-  The grid is reworked in the next run.
-- drc: every marker is an M7 shape wider than 640 nm in the direction across the layer, at the via stacks from the
-  M9 straps down to the rails. The stacks' M7 landing must be split or narrowed, in the next run.
+- ir: the worst drop sat at bank 0. Its current ran along the bank's M4 supply pins to the nearest via stack, 10.8 um
+  away, rather than through the M8 straps. The next run halves the M9 strap pitch.
+- drc: every marker is an M7 shape wider than 640 nm across the layer, at the via stacks from the 1.6 um M9 straps
+  down to the rails. The next run caps each stack at four cut columns.
 - electrical: one hold buffer drove a long wire, and the AXI ports reached logic directly. The next run buffers every
   port and repairs slew after hold repair.
 
