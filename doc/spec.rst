@@ -387,3 +387,41 @@ Pins: the Gram stream on the east edge, the command on the west half of the nort
 AXI4-Lite port on the south edge, and clocks, resets and scan within 20 um of the southwest corner. Signals route on M2
 to M7. Taps stand every 25 um, inside the kit's 30 um rule.
 
+Power grid
+~~~~~~~~~~
+
+The standard-cell rows have M1 and M2 rails (0.018 um wide at the 0.54 um row-pair pitch). M9 straps 1.6 um wide run
+north to south over the whole core, each net every 5.4 um, and are the block's supply pins. M8 straps, 1.6 um wide at
+10.8 um, run east to west over the nine macros only and are supply pins as well. Over the rows, an M8 strap would lie
+along the rails and cut off every rail of the other net beneath it, so the rows are fed from M9 alone. Via stacks join
+the M9 straps to the rails and the M8 and M9 straps to the macros' M4 supply pins. Each stack is held to four cut
+columns, because a stack as wide as the 1.6 um strap leaves M7 landings wider than the 0.64 um that the kit allows across
+that layer.
+
+The IR budget is 2% of the 0.7 V typical supply, 14 mV, for the block alone. The SoC's grid drop to the block's straps
+comes on top, so the block's share must be kept apart from the SoC's own. With the block's straps fed at their pins,
+most of the drop lies in the via stacks and in the macros' M4 pins between stacks. At a 10.8 um M9 pitch the worst
+drop was 2.64% at bank 0, where the current ran along the bank's M4 pins to the nearest stack
+(runs/02-first-layout.rst). Halving the pitch halves that run, and the drop fell to 1.08% (runs/03-second-layout.rst).
+Both figures rest on the macros' locked powers (2.5 mW per bank, 1.5 mW for the table) and on the workload's activity,
+and so are estimates for the memories.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` is built by the tree builder from the southwest pins, with a skew bound of 60 ps (20 ps under the
+specification's 80 ps, to leave room for routing) and clock wires priced on M5, whose resistance is about a third of the
+layer that the platform assumes. The farthest registers lie about 130 um east and 195 um north of the pins, some 325 um
+of wire. A buffered tree over the 9,935 registers needs four or five levels of buffers, about 45 ps each at the slow
+corner, plus a clock gate of about 60 ps and the wire, so the expected insertion is near 300 ps, inside the 350 ps
+limit. The nine SRAM clock pins are taken off before the build, since the builder would give them a tree of their own
+clocked well ahead of the registers, and each then gets its own buffer on the parent net of the nearest ungated leaf
+buffer. A double-spacing rule applies to the root nets. The kit's width table allows no double width on M2 to M7, and
+the router drops a double-width rule as a whole, so the rule is spacing only.
+
+``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
+``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the
+constraints are read again, so the port budgets count from the mean clock arrival, and setup and hold are repaired at
+the slow and fast corners with a hold margin of 10 ps (30 ps at the SRAM inputs, which have only a typical view), in
+``func`` and then in ``shift``.
+

@@ -1,0 +1,54 @@
+Runs
+====
+
+Slack and hold are the worst of ``func`` at the slow corner for setup and at any corner for hold, in ps. The stage
+reached, the overflow (gcell edges over capacity after global routing) and the DRC count (markers of the kit's deck
+that sign-off judges) are as each record gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area, utilization
+   * - `trial placement <01-trial-placement.rst>`_
+     - f143894
+     - placed, ideal clocks
+     - +29.0
+     - 0
+     - -6.5, unrepaired
+     - not run
+     - not run
+     - 8,514 um2, 55.0%
+   * - `first layout <02-first-layout.rst>`_
+     - ba7106f
+     - GDS, whole sign-off: FAIL
+     - +33.2
+     - 0
+     - +2.5
+     - not recorded
+     - 2,037
+     - 9,132 um2, 57.7%
+   * - `second layout <03-second-layout.rst>`_
+     - 3da84a0
+     - GDS, whole sign-off: every check but record
+     - +56.5
+     - 0
+     - +8.5
+     - 2 edges, 1 track each
+     - 0
+     - 9,135 um2, 57.7%
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 948edfe. It last changed at 914b635, for the two findings of the mutant check (a
+part-select write that the check's reader took wrongly, and assertions that judged before the first reset). From here
+on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and coverage
+runs in continuous integration.
