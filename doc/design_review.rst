@@ -64,7 +64,8 @@ First review
      - serious
      - Tree from the pins with a skew bound, clock wires on M5, a rule on the root nets, register-file gates cloned per
        quarter of the slices, a trunk only as a fallback.
-     - insertion and skew script on the clock-tree and routed databases (not run yet: the flow stops at placement)
+     - ``make clock-tree`` and ``make clock-tree-final`` (insertion and skew at SS and FF on the clock-tree and routed
+       databases), and sign-off's clocks check
    * - DR-8
      - A 15 um strip beside the outer banks had 13 um rows with no taps.
      - serious
@@ -75,7 +76,8 @@ First review
      - moderate
      - The crossing is only the bridge and the status registers, and the clk_cfg tree is built to the clk_core latency
        there.
-     - latency difference in the insertion script, hold buffer count in the run records (after the clock tree)
+     - the clk_cfg to clk_core latency difference that ``make clock-tree-final`` reports, and the hold buffer count
+       in the run records
    * - DR-10
      - A 3:2 core with a margin over 1.9 um gives a die outside 1.485 to 1.515.
      - moderate
