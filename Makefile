@@ -139,6 +139,18 @@ $(BUILD)/gplace/checks_%.log: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
 	@mv $@.new $@
 ci-flow: $(foreach mode,$(MODES),$(BUILD)/gplace/checks_$(mode).log) check-floorplan
 
+# those checks must catch a constraint that matches nothing and an input left without a delay
+BAD_SDC := $(BUILD)/test/bad_constraints
+test-ci-checks: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
+	python3 tests/cases/bad_constraints/generate.py constraints/func.sdc $(BAD_SDC)
+	-STAGE_DIR=$(BAD_SDC) PREVIOUS_DB=$< MODE=func CHECK_SDC=$(BAD_SDC)/unmatched.sdc $(PNR_RUN) flow/lib/checks.tcl \
+	    > $(BAD_SDC)/unmatched.log 2>&1
+	grep -q $(UNMATCHED_MESSAGES) $(BAD_SDC)/unmatched.log
+	! STAGE_DIR=$(BAD_SDC) PREVIOUS_DB=$< MODE=func CHECK_SDC=$(BAD_SDC)/unconstrained.sdc $(PNR_RUN) flow/lib/checks.tcl \
+	    > $(BAD_SDC)/unconstrained.log 2>&1
+	grep -q "^checks: .*check_setup in func" $(BAD_SDC)/unconstrained.log
+	@echo "the flow's checks catch both broken constraints"
+
 # equivalence of the last netlist of that flow with the RTL
 eqcheck: $(BUILD)/gplace/gplace.odb
 	BUILD=$(BUILD) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
@@ -178,7 +190,7 @@ function:
 	signoff run signoff/lmus.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # everything that continuous integration runs, each step counted, none skipped after a failure
-CI_STEPS := model-test function ci-flow eqcheck early test-check-floorplan reset-xcheck step-length test-checks
+CI_STEPS := model-test function ci-flow test-ci-checks eqcheck early test-check-floorplan reset-xcheck step-length test-checks
 CI_LAYOUT_CHECKS := slvt-share slice-check reset-xcheck-netlist scan-shift
 ci:
 	@passed=0; failed=0; \

@@ -6,7 +6,7 @@ set failures {}
 
 # every endpoint constrained
 set mode $::env(MODE)
-read_sdc [dict get $mode_sdc $mode]
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [dict get $mode_sdc $mode]}]
 with_output_to_variable report { check_setup -verbose }
 if {[string trim $report] ne ""} {
     puts $report
