@@ -16,7 +16,7 @@ DESIGN_SCRIPTS := $(wildcard flow/lmus/*.tcl)
 SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: ci model-test function all synth floorplan gplace place cts route final views signoff ci-flow eqcheck early check-floorplan \
-        test-check-floorplan clean-flow FORCE
+        test-check-floorplan test-ci-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: views
