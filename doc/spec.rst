@@ -207,6 +207,51 @@ Units
      - ``u_core_reset``, ``u_cfg_reset``
      - two-stage reset synchronizer
 
+Size
+~~~~
+
+The requirements estimated about 48,000 placed cells, and the plan about 54,000 with the repair and the tree. The first
+synthesis of the whole block, with two lanes, gave 49,225 cells and 9,935 registers (runs/01-trial-placement.rst), and
+that count is the planned size. The locked ceiling is twice the estimate, 96,000. Synthesized alone, the units come to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - ``lmus_pivot``
+     - 19,557
+     - 3,208
+   * - ``lmus_regfile``
+     - 9,449
+     - 2,304
+   * - ``lmus_seq``
+     - 8,128
+     - 1,794
+   * - ``lmus_rate``
+     - 4,324
+     - 1,116
+   * - ``lmus_lane``, each of two
+     - 3,050
+     - 277
+   * - ``lmus_ingest``
+     - 1,829
+     - 733
+   * - ``lmus_loader``
+     - 951
+     - 147
+   * - ``lmus_axil``
+     - 702
+     - 205
+
+The pivot unit is larger than the plan's 12,000 because it keeps two sets of column and scaled-column buffers (2,304
+flops) for the overlap of one step's late updates with the next step's column, and their lane operand multiplexers.
+The register file holds 2,304 bits rather than 2,592, since a diagonal entry stores its real part only. A third lane
+would add about 3,000 cells and no throughput that the target asks for, so ``LANES`` is 2. Placement adds the taps, the
+port buffers, the clock tree and about 3,700 hold buffers, most of them on scan-chain hops, for about 58,800 placed cells
+and 9,135 um2 of cell area (runs/03-second-layout.rst).
+
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
