@@ -212,7 +212,10 @@ Size
 
 The requirements estimated about 48,000 placed cells, and the plan about 54,000 with the repair and the tree. The first
 synthesis of the whole block, with two lanes, gave 49,225 cells and 9,935 registers (runs/01-trial-placement.rst), and
-that count is the planned size. The locked ceiling is twice the estimate, 96,000. Synthesized alone, the units come to:
+that count is the planned size. The locked ceiling is twice the estimate, 96,000. The units below were each
+synthesized alone with the project's synthesis settings while the RTL was written. Those counts are estimates, since
+flat synthesis optimizes across the units' edges, and no make target repeats them.
+
 
 .. list-table::
    :header-rows: 1
