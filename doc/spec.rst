@@ -216,7 +216,6 @@ that count is the planned size. The locked ceiling is twice the estimate, 96,000
 synthesized alone with the project's synthesis settings while the RTL was written. Those counts are estimates, since
 flat synthesis optimizes across the units' edges, and no make target repeats them.
 
-
 .. list-table::
    :header-rows: 1
 
