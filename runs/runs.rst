@@ -44,6 +44,15 @@ that sign-off judges) are as each record gives them.
      - 2 edges, 1 track each
      - 0
      - 9,135 um2, 57.7%
+   * - `release build <04-release-build.rst>`_
+     - 948edfe
+     - GDS from a clean checkout, whole sign-off: SIGNOFF PASS
+     - +56.5
+     - 0
+     - +8.5
+     - 2 edges, 1 track each
+     - 0
+     - 9,135 um2, 57.7%
 
 RTL freeze
 ----------
