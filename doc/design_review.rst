@@ -3,8 +3,8 @@ Design review
 
 The plan of the block was reviewed before design work, by reviewers who had only the requirements and the plan, and a
 second time by reading the plan against the requirements. Each finding below came with a failing case. The
-specification carries every fix. The last column names the test or run that covers the finding, and the state of that
-test in the current tree is given in the README's status table.
+specification carries every fix. The last column names the test or run that covers the finding. Every one of them
+passed in the release build (runs/04-release-build.rst) and, where continuous integration runs it, passes there.
 
 First review
 ------------
