@@ -14,3 +14,4 @@ UNMATCHED_MESSAGES = -e 'not found' -e 'does nothing'
 # the simulator in four states for the own checks, gate-level runs without timing
 SIM_RUN = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps
 SIM_NETLIST_OPTIONS = -nospecify
+SIM_TOP = --top
