@@ -15,7 +15,7 @@ FLOW_LIB := flow/lib/read.tcl flow/lib/rc.tcl
 DESIGN_SCRIPTS := $(wildcard flow/lmus/*.tcl)
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: ci model-test function all synth floorplan gplace place cts route final views signoff ci-flow eqcheck early check-floorplan \
+.PHONY: ci model-test function all synth floorplan gplace place cts route final views signoff ci-flow equivalence early check-floorplan \
         test-check-floorplan test-ci-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -152,7 +152,7 @@ test-ci-checks: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
 	@echo "the flow's checks catch both broken constraints"
 
 # equivalence of the last netlist of that flow with the RTL
-eqcheck: $(BUILD)/gplace/gplace.odb
+equivalence: $(BUILD)/gplace/gplace.odb
 	BUILD=$(BUILD) RTL_FILES="$(RTL_FILES)" $(EQUIV_RUN)
 
 # early sign-off on the placed layout
@@ -190,7 +190,7 @@ function:
 	signoff run signoff/lmus.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # everything that continuous integration runs, each step counted, none skipped after a failure
-CI_STEPS := model-test function ci-flow test-ci-checks eqcheck early test-check-floorplan reset-xcheck step-length test-checks
+CI_STEPS := model-test function ci-flow test-ci-checks equivalence early test-check-floorplan reset-xcheck step-length test-checks
 CI_LAYOUT_CHECKS := slvt-share slice-check reset-xcheck-netlist scan-shift
 ci:
 	@passed=0; failed=0; \

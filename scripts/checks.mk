@@ -44,28 +44,28 @@ endef
 # four-state reset simulation
 reset-xcheck:
 	@mkdir -p $(CHECKS)
-	$(SIM_RUN) +incdir+scripts $(RTL_SIM_FILES) scripts/reset_xcheck.sv --top reset_xcheck +case=$(WORKLOAD) \
+	$(SIM_RUN) +incdir+scripts $(RTL_SIM_FILES) scripts/reset_xcheck.sv $(SIM_TOP) reset_xcheck +case=$(WORKLOAD) \
 	    > $(CHECKS)/reset_xcheck_rtl.log 2>&1 || (cat $(CHECKS)/reset_xcheck_rtl.log; exit 1)
 	$(call expect_pass,$(CHECKS)/reset_xcheck_rtl.log,reset-xcheck)
 
 reset-xcheck-netlist: $(CELL_MODELS)
 	@test -f $(SYNTH_NETLIST) || (echo "reset-xcheck: FAIL, no netlist $(SYNTH_NETLIST)"; exit 1)
 	$(SIM_RUN) $(SIM_NETLIST_OPTIONS) +incdir+scripts $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) \
-	    scripts/reset_xcheck.sv --top reset_xcheck +case=$(WORKLOAD) \
+	    scripts/reset_xcheck.sv $(SIM_TOP) reset_xcheck +case=$(WORKLOAD) \
 	    > $(CHECKS)/reset_xcheck_netlist.log 2>&1 || (cat $(CHECKS)/reset_xcheck_netlist.log; exit 1)
 	$(call expect_pass,$(CHECKS)/reset_xcheck_netlist.log,reset-xcheck)
 
 test-reset-xcheck:
 	@mkdir -p $(CHECKS)
 	-$(SIM_RUN) +incdir+scripts $(filter-out rtl/lmus_reset_sync.sv,$(RTL_SIM_FILES)) \
-	    tests/cases/xcheck_no_reset/lmus_reset_sync.sv scripts/reset_xcheck.sv --top reset_xcheck +case=$(WORKLOAD) \
+	    tests/cases/xcheck_no_reset/lmus_reset_sync.sv scripts/reset_xcheck.sv $(SIM_TOP) reset_xcheck +case=$(WORKLOAD) \
 	    > $(CHECKS)/reset_xcheck_bad.log 2>&1
 	$(call expect_fail,$(CHECKS)/reset_xcheck_bad.log,reset-xcheck)
 
 # elimination step, index to index
 step-length:
 	@mkdir -p $(CHECKS)
-	$(SIM_RUN) +incdir+scripts $(RTL_SIM_FILES) scripts/step_length.sv --top step_length +case=$(WORKLOAD) \
+	$(SIM_RUN) +incdir+scripts $(RTL_SIM_FILES) scripts/step_length.sv $(SIM_TOP) step_length +case=$(WORKLOAD) \
 	    > $(CHECKS)/step_trace.log 2> $(CHECKS)/step_sim.log || (cat $(CHECKS)/step_sim.log; exit 1)
 	tclsh scripts/step_length.tcl $(CHECKS)/step_trace.log $(STEP_LIMIT_CYCLES) | tee $(CHECKS)/step_length.log
 	$(call expect_pass,$(CHECKS)/step_length.log,step-length)
@@ -139,7 +139,7 @@ scan-shift: $(CELL_MODELS)
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(CHECKS)/scan_chains.log 2>&1; grep '^scan-chains\|^chain' $(CHECKS)/scan_chains.log
 	@grep -q '^scan-chains: PASS' $(CHECKS)/scan_chains.log || (echo "scan-shift: FAIL, the chains do not trace"; exit 1)
 	$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) scripts/scan_shift.sv \
-	    --top scan_shift +chains=$(CHECKS)/chains.hex > $(CHECKS)/scan_shift.log 2>&1 || (cat $(CHECKS)/scan_shift.log; exit 1)
+	    $(SIM_TOP) scan_shift +chains=$(CHECKS)/chains.hex > $(CHECKS)/scan_shift.log 2>&1 || (cat $(CHECKS)/scan_shift.log; exit 1)
 	$(call expect_pass,$(CHECKS)/scan_shift.log,scan-shift)
 
 test-scan-shift: $(CELL_MODELS)
@@ -147,5 +147,5 @@ test-scan-shift: $(CELL_MODELS)
 	DESIGN_SETUP=$(DESIGN_SETUP) SCAN_NETLIST=tests/cases/scan_gated/lmus.v CHAIN_LENGTHS=$(CHECKS)/chains_bad.hex \
 	    $(PNR_RUN) scripts/scan_chains.tcl > $(CHECKS)/scan_chains_bad.log 2>&1 || (cat $(CHECKS)/scan_chains_bad.log; exit 1)
 	-$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) tests/cases/scan_gated/lmus.v scripts/scan_shift.sv \
-	    --top scan_shift +chains=$(CHECKS)/chains_bad.hex > $(CHECKS)/scan_shift_bad.log 2>&1
+	    $(SIM_TOP) scan_shift +chains=$(CHECKS)/chains_bad.hex > $(CHECKS)/scan_shift_bad.log 2>&1
 	$(call expect_fail,$(CHECKS)/scan_shift_bad.log,scan-shift)
