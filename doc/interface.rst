@@ -146,6 +146,10 @@ Data beat ``t`` (1 to 34) holds Gram entries ``4(t-1)`` to ``4(t-1)+3``, entry `
 ``32(e mod 4)``. An entry is ``{imaginary[15:0], real[15:0]}``. The 136 entries are the upper triangle of the 16-user pool in
 row-major order, so pool pair ``(i, j)`` with ``i <= j`` is entry ``e = 16 i - i(i-1)/2 + (j - i)``.
 
+A block must carry exactly 34 data beats. The block is framed by ``gram_last`` alone: data beats after the 34th are
+dropped, and a block that ends early is completed with the entries it carried, the rest of the half keeping its old
+contents.
+
 Each subband has its own bank, split into two halves by the low bit of the slot count. In a half, word ``w`` (0 to 67)
 holds entries ``2w`` (bits 31:0) and ``2w + 1`` (bits 63:32), and word 127 holds the header.
 
