@@ -12,7 +12,7 @@ layout picture is identical.
    PASS  size, placement, structure, design, bench, grid, coverage, crossings, macros, equiv, mutants, parasitics,
          electrical, slack, corners, gatesim, lvs, rtl, drc, power, routing, exceptions, clocks, constrained, sdc, ir,
          goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no folder of locked files beside the clean clone, so nothing was compared)
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    N/A   frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lmus: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
