@@ -87,3 +87,9 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.485
 max = 1.515
+
+# outline at the RTL freeze: 54% starting utilization of the frozen netlist and its nine macros, 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 27700.0
+max = 27970.0
