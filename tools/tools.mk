@@ -15,3 +15,6 @@ UNMATCHED_MESSAGES = -e 'not found' -e 'does nothing'
 SIM_RUN = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps
 SIM_NETLIST_OPTIONS = -nospecify
 SIM_TOP = --top
+# elaboration alone, with a parameter of the top
+SIM_ELAB = $(SIM_TOOL) elab
+SIM_PARAMETER = -G
