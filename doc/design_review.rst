@@ -24,7 +24,8 @@ First review
      - serious
      - The pivot unit is the only writer of the diagonals. The new pivot's column goes through the lanes first and
        straight into the pivot unit. The step is counted pivot index to pivot index, 15 cycles budgeted, LANES 2 or 3.
-     - assertion in ``lmus_seq`` in every bench run; longest step reported by the step script
+     - assertion in ``lmus_seq`` in every bench run; longest step reported by the step script; ``make lanes-range``
+       (elaboration stops for 1 and 4 lanes)
    * - DR-2
      - A slot change mid-block loaded subbands from three slots, and late blocks were held behind the groups that
        needed them.

@@ -364,6 +364,10 @@ workload run measures 640 cycles per group of eight users over eight subbands, a
 570 groups per 0.5 ms slot (``FIGURE group_cycles``). The lanes carry 56 updates per subband, 28 issue cycles on two
 lanes, so their spare slots take the background updates of both contexts.
 
+One lane would issue the seven entries of a pivot column in cycles 1 to 7, and the last would leave the lane at cycle
+11, after the column window closes. The design accepts 2 or 3 lanes, and elaboration stops with a message for any
+other ``LANES`` (``make lanes-range`` elaborates 1 to 4 lanes and expects exactly that).
+
 Clocks, resets and test
 -----------------------
 

@@ -45,6 +45,11 @@ module lmus #(
   output logic [15:0]  scan_out
 );
 
+  // one lane issues a pivot column of seven entries too late for the step's column window
+  if (LANES < 2 || LANES > 3) begin : g_lanes_out_of_range
+    $fatal(1, "lmus: LANES is %0d, but the 16-cycle step needs 2 or 3 lanes", LANES);
+  end
+
   // resets
   logic core_rst;
   logic cfg_rst;

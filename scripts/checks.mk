@@ -24,7 +24,7 @@ SLICE_LIMIT_UM := 1.0
 
 .PHONY: checks test-checks reset-xcheck reset-xcheck-netlist test-reset-xcheck step-length test-step-length \
         slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-final clock-tree-trial test-clock-tree \
-        scan-shift test-scan-shift
+        scan-shift test-scan-shift lanes-range
 
 checks: reset-xcheck reset-xcheck-netlist step-length slvt-share slice-check scan-shift clock-tree clock-tree-final
 test-checks: test-reset-xcheck test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree
@@ -74,6 +74,21 @@ test-step-length:
 	@mkdir -p $(CHECKS)
 	-tclsh scripts/step_length.tcl tests/cases/step_long/trace.log $(STEP_LIMIT_CYCLES) > $(CHECKS)/step_length_bad.log
 	$(call expect_fail,$(CHECKS)/step_length_bad.log,step-length)
+
+# elaboration must stop outside 2 to 3 lanes, with the design's message
+lanes-range:
+	@mkdir -p $(CHECKS)
+	@for lanes in 1 2 3 4; do \
+	    $(SIM_ELAB) $(SIM_TOP) lmus $(SIM_PARAMETER) LANES=$$lanes $(RTL_SIM_FILES) > $(CHECKS)/lanes_$$lanes.log 2>&1; \
+	    echo "$$lanes $$?"; \
+	done > $(CHECKS)/lanes_range.txt
+	@cat $(CHECKS)/lanes_range.txt
+	grep -qx "2 0" $(CHECKS)/lanes_range.txt
+	grep -qx "3 0" $(CHECKS)/lanes_range.txt
+	grep -q "LANES is 1, but" $(CHECKS)/lanes_1.log
+	grep -q "LANES is 4, but" $(CHECKS)/lanes_4.log
+	! grep -qx "[14] 0" $(CHECKS)/lanes_range.txt
+	@echo "lanes-range: PASS, 2 and 3 lanes elaborate, 1 and 4 stop"
 
 # threshold flavors
 slvt-share:
