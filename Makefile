@@ -15,7 +15,7 @@ FLOW_LIB := flow/lib/read.tcl flow/lib/rc.tcl
 DESIGN_SCRIPTS := $(wildcard flow/lmus/*.tcl)
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: ci model-test function all synth floorplan gplace place cts route final views signoff ci-flow equivalence early check-floorplan \
+.PHONY: ci model-test function all synth floorplan gplace place cts route eco final views signoff ci-flow equivalence early check-floorplan \
         test-check-floorplan test-ci-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -65,7 +65,7 @@ $(BUILD)/$(1)/timing_$(2)_$(3).rpt: $(BUILD)/$(1)/$(4) flow/lib/report.tcl
 	    > $$(@D)/timing_$(2)_$(3).log 2>&1 || (tail -30 $$(@D)/timing_$(2)_$(3).log; exit 1)
 endef
 $(foreach mode,$(MODES),$(eval $(call timing_report,place,$(mode),slow,place.odb)))
-$(foreach stage,cts route,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+$(foreach stage,cts route eco,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
     $(eval $(call timing_report,$(stage),$(mode),$(corner),$(stage).odb)))))
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_report,final,$(mode),$(corner),lmus.odb))))
 STAGE_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(2),$(BUILD)/$(1)/timing_$(mode)_$(corner).rpt))
@@ -93,21 +93,36 @@ route: $(call STAGE_REPORTS,route,$(CORNERS))
 	@grep -h "^route:\|GRT-9010\|GRT-9011" $(BUILD)/route/route.log
 	@cat $^
 
+# ECO on the routed database: extracted timing at both corners, repair of what is left, incremental routing
+$(BUILD)/eco.sum: $(BUILD)/route/route.odb flow/lib/eco.tcl $(FLOW_LIB) $(DESIGN_SCRIPTS) $(SDC) tools/tools.mk
+$(BUILD)/eco/eco.odb: $(BUILD)/eco.sum
+	@mkdir -p $(@D)
+	CORNERS="$(CORNERS)" STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/route/route.odb $(PNR_RUN) flow/lib/eco.tcl \
+	    > $(@D)/eco.log 2>&1 || (grep "^eco:" $(@D)/eco.log; tail -30 $(@D)/eco.log; exit 1)
+	@grep "^eco:" $(@D)/eco.log | grep -v "^eco: added\|^eco: resized"
+
+# the stage fails on a miss in any mode at either corner
+$(BUILD)/eco/timing.txt: $(call STAGE_REPORTS,eco,$(CORNERS))
+	@cat $^
+	@if grep -h "wns -" $^; then echo "eco: timing still missed after the ECO"; exit 1; fi
+	@cat $^ > $@
+eco: $(BUILD)/eco/timing.txt
+
 # final database, netlist, GDS and picture
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 SETTING = $(shell echo 'source $(DESIGN_SETUP); puts [join $$$(1)]' | tclsh)
-$(BUILD)/final.sum: $(BUILD)/route/route.odb flow/lib/final.tcl flow/lib/merge_gds.py flow/lib/picture.py $(FLOW_LIB) \
+$(BUILD)/final.sum: $(BUILD)/eco/eco.odb $(BUILD)/eco/timing.txt flow/lib/final.tcl flow/lib/merge_gds.py flow/lib/picture.py $(FLOW_LIB) \
     $(DESIGN_SETUP) tools/tools.mk
 $(BUILD)/final/lmus.odb: $(BUILD)/final.sum
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/route/route.odb $(PNR_RUN) flow/lib/final.tcl > $(@D)/final.log 2>&1 \
+	STAGE_DIR=$(@D) PREVIOUS_DB=$(BUILD)/eco/eco.odb $(PNR_RUN) flow/lib/final.tcl > $(@D)/final.log 2>&1 \
 	    || (tail -30 $(@D)/final.log; exit 1)
 	python3 flow/lib/merge_gds.py --def $(@D)/lmus.def --top lmus --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(call SETTING,tech_lef) $(call SETTING,cell_lefs) $(call SETTING,macro_lefs) \
 	    --gds $(call SETTING,cell_gds) --empty $(call SETTING,macro_cells) --out $(@D)/lmus.gds \
 	    > $(@D)/merge.log 2>&1 || (tail -30 $(@D)/merge.log; exit 1)
-	python3 flow/lib/picture.py --gds $(@D)/lmus.gds --width 600 \
-	    --out doc/layout.png > $(@D)/picture.log 2>&1 || (tail -30 $(@D)/picture.log; exit 1)
+	python3 flow/lib/picture.py --def $(@D)/lmus.def --lef $(call SETTING,cell_lefs) $(call SETTING,macro_lefs) \
+	    --width 700 --out doc/layout.png > $(@D)/picture.log 2>&1 || (tail -30 $(@D)/picture.log; exit 1)
 final: $(call STAGE_REPORTS,final,$(CORNERS))
 	@cat $^
 

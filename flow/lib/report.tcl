@@ -13,7 +13,7 @@ read_sdc [dict get $mode_sdc $mode]
 if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
 }
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
     extract_parasitics -ext_model_file $rc_rules
     write_spef $build/${mode}_$corner.spef
     read_spef $build/${mode}_$corner.spef
