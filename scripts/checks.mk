@@ -24,10 +24,11 @@ SLICE_LIMIT_UM := 1.0
 
 .PHONY: checks test-checks reset-xcheck reset-xcheck-netlist test-reset-xcheck step-length test-step-length \
         slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-final clock-tree-trial test-clock-tree \
-        scan-shift test-scan-shift lanes-range
+        scan-shift test-scan-shift lanes-range pin-table test-pin-table
 
 checks: reset-xcheck reset-xcheck-netlist step-length slvt-share slice-check scan-shift clock-tree clock-tree-final
-test-checks: test-reset-xcheck test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree
+test-checks: test-reset-xcheck test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree \
+             test-pin-table
 
 $(CELL_MODELS) &: scripts/cell_models.tcl
 	tclsh scripts/cell_models.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(CHECKS)/cells
@@ -89,6 +90,16 @@ lanes-range:
 	grep -q "LANES is 4, but" $(CHECKS)/lanes_4.log
 	! grep -qx "[14] 0" $(CHECKS)/lanes_range.txt
 	@echo "lanes-range: PASS, 2 and 3 lanes elaborate, 1 and 4 stop"
+
+# pin table of the integration notes, from the final DEF
+pin-table:
+	python3 scripts/pin_table.py $(FINAL_DEF) --doc doc/integration.rst
+
+test-pin-table:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/pin_table.py tests/cases/pin_table/off_edge.def 2> $(CHECKS)/pin_table_bad.log
+	diff tests/cases/pin_table/expected.txt $(CHECKS)/pin_table_bad.log
+	@echo "pin-table: the pin off the die edge was caught"
 
 # threshold flavors
 slvt-share:
