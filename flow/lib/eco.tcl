@@ -42,10 +42,13 @@ proc violations {label} {
     lsort -unique $found
 }
 
+# master and location of every cell but fill
 proc cell_state {} {
     set state {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set master [[$inst getMaster] getName]
+        if {[lsearch -glob $::fill_cells $master] >= 0} continue
+        dict set state [$inst getName] [list $master {*}[$inst getLocation]]
     }
     return $state
 }
@@ -98,7 +101,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-set removed [expr {[dict size $before] + [llength $changed] - [llength [$block getInsts]]}]
+set removed [llength [lmap name [dict keys $before] { if {[$block findInst $name] ne "NULL"} continue; set name }]]
 puts "eco: [llength $changed] cells new or resized, $removed removed"
 
 # wires of the nets on changed cells go, the router redoes only those
@@ -128,7 +131,6 @@ set after [cell_state]
 set moved 0
 dict for {name state} $after {
     set master [lindex $state 0]
-    if {[lsearch -glob $fill_cells $master] >= 0} continue
     if {![dict exists $before $name]} {
         puts "eco: added $name $master"
     } elseif {[lindex [dict get $before $name] 0] ne $master} {
