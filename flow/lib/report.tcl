@@ -46,3 +46,30 @@ close $report
 puts $line
 report_checks -path_delay max -group_path_count 5 > $build/paths_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 5 >> $build/paths_${mode}_$corner.rpt
+
+# limiting paths of the final database: the crossings both ways and each port group, in and out
+if {$stage eq "final" && $mode eq "func"} {
+    set delay [expr {$corner eq "slow" ? "max" : "min"}]
+    set limits $build/limiting_${mode}_$corner.rpt
+    close [open $limits w]
+    proc heading {file text} {
+        set channel [open $file a]
+        puts $channel "\n$text"
+        close $channel
+    }
+    foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+        heading $limits "crossing $from to $to"
+        report_checks -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -fields {fanout cap slew} >> $limits
+    }
+    set groups [dict create \
+        gram [list [get_ports {gram_valid gram_data[*] gram_last}] [get_ports gram_ready]] \
+        command [list [get_ports {cmd_valid cmd_data[*] res_ready}] [get_ports {cmd_ready res_valid res_data[*] res_last}]] \
+        axi [list [get_ports axi_* -filter "direction == input"] [get_ports axi_* -filter "direction == output"]]]
+    dict for {group ports} $groups {
+        lassign $ports inputs outputs
+        heading $limits "port group $group, inputs"
+        report_checks -path_delay $delay -from $inputs -fields {fanout cap slew} >> $limits
+        heading $limits "port group $group, outputs"
+        report_checks -path_delay $delay -to $outputs -fields {fanout cap slew} >> $limits
+    }
+}
