@@ -53,6 +53,15 @@ that sign-off judges) are as each record gives them.
      - 2 edges, 1 track each
      - 0
      - 9,135 um2, 57.7%
+   * - `ECO stage, scratch route <05-eco-stage.rst>`_
+     - db9fe18
+     - routed with the hold margin at -10 ps, then the ECO stage; flow's own timing
+     - +20.5
+     - 0
+     - -5.6 before, +8.4 after
+     - not recorded
+     - 0 (router)
+     - not measured
 
 RTL freeze
 ----------
@@ -60,4 +69,5 @@ RTL freeze
 The RTL is frozen at commit 948edfe. It last changed at 914b635, for the two findings of the mutant check (a
 part-select write that the check's reader took wrongly, and assertions that judged before the first reset). From here
 on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and coverage
-runs in continuous integration.
+runs in continuous integration. The one change since is the elaboration stop for ``LANES`` outside 2 to 3 (849a009),
+which adds no logic: synthesis gives the same netlist.
