@@ -1,7 +1,11 @@
 VIEWS ?= $(BUILD)/views
 VIEW_DB ?= $(BUILD)/final/lmus.odb
+VIEW_DEF ?= $(BUILD)/final/lmus.def
 VIEW_GDS ?= $(BUILD)/final/lmus.gds
+VIEW_RTL_TOP ?= rtl/lmus.sv
 VIEW_SCRIPTS := flow/lib/read.tcl flow/lib/rc.tcl $(DESIGN_SETUP) tools/tools.mk
+STA_RUN ?= sta -exit
+INTEGRATION ?= $(BUILD)/integration
 
 VIEW_SUFFIX_slow := ss
 VIEW_SUFFIX_fast := ff
@@ -9,7 +13,7 @@ VIEW_LIBS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS)/lmus_$(mode).sdc)
 VIEW_FILES = $(VIEW_SDCS) $(VIEW_LIBS) $(VIEWS)/lmus.lef $(VIEWS)/lmus.v $(VIEWS)/lmus.spef $(VIEWS)/lmus.gds
 
-.PHONY: hand-off-views
+.PHONY: hand-off-views integration-trial test-integration-trial
 
 hand-off-views: $(VIEW_FILES)
 
@@ -41,3 +45,25 @@ $(VIEWS)/lmus.lef $(VIEWS)/lmus.v $(VIEWS)/lmus.spef &: $(VIEW_DB) flow/lib/view
 $(VIEWS)/lmus.gds: $(VIEW_DB)
 	@mkdir -p $(@D)
 	cp $(VIEW_GDS) $@
+
+# the views read as an integrator would, against the final database; it reads what is there and builds nothing
+TRIAL = python3 scripts/integration_trial.py --rtl $(VIEW_RTL_TOP) --final-db $(VIEW_DB) \
+    --final-def $(VIEW_DEF) --setup $(DESIGN_SETUP) --router "$(PNR_RUN)" --timer "$(STA_RUN)" --modes $(MODES) \
+    --corners $(foreach corner,$(CORNERS),$(corner):$(VIEW_SUFFIX_$(corner))) --threads $(THREADS)
+
+integration-trial:
+	@mkdir -p $(INTEGRATION)
+	$(TRIAL) --views $(VIEWS) --work $(INTEGRATION) > $(INTEGRATION)/trial.log 2>&1; status=$$?; \
+	    cat $(INTEGRATION)/trial.log; exit $$status
+
+# the trial must fail on a LEF with one pin renamed, and name both the lost and the new pin
+RENAMED_PIN := tests/cases/renamed_lef_pin
+RENAMED_VIEWS = $(INTEGRATION)/renamed_lef_pin
+test-integration-trial:
+	python3 $(RENAMED_PIN)/generate.py --views $(VIEWS) --pin gram_last --name gram_end --out $(RENAMED_VIEWS)
+	-$(TRIAL) --views $(RENAMED_VIEWS) --work $(RENAMED_VIEWS)/work > $(RENAMED_VIEWS)/trial.log 2>&1
+	@cat $(RENAMED_VIEWS)/trial.log
+	grep -A2 "^FAIL pins lef:" $(RENAMED_VIEWS)/trial.log | grep -q "missing: gram_last$$"
+	grep -A2 "^FAIL pins lef:" $(RENAMED_VIEWS)/trial.log | grep -q "not in the RTL: gram_end$$"
+	grep -q "^integration-trial: FAIL" $(RENAMED_VIEWS)/trial.log
+	@echo "integration-trial: the renamed pin was caught"
