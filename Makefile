@@ -59,6 +59,7 @@ $(BUILD)/place/place.odb: $(BUILD)/place.sum
 
 # slack per mode and corner, at the slow corner alone before the tree
 CORNERS := slow fast
+include flow/views.mk
 define timing_report
 $(BUILD)/$(1)/timing_$(2)_$(3).rpt: $(BUILD)/$(1)/$(4) flow/lib/report.tcl
 	STAGE=$(1) STAGE_DIR=$$(@D) PREVIOUS_DB=$$< MODE=$(2) CORNERS=$(3) $$(PNR_RUN) flow/lib/report.tcl \
@@ -126,20 +127,12 @@ $(BUILD)/final/lmus.odb: $(BUILD)/final.sum
 final: $(call STAGE_REPORTS,final,$(CORNERS))
 	@cat $^
 
-# hand-off views, one corner a session, from constraints without the slow library's drivers
-VIEWS = $(BUILD)/views
-$(VIEWS)/lmus_func_views.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-$(VIEWS)/lmus_%.lib: $(BUILD)/final/lmus.odb $(VIEWS)/lmus_func_views.sdc flow/lib/views.tcl
-	STAGE_DIR=$(@D) PREVIOUS_DB=$< CORNERS=$* VIEW_SDC=$(VIEWS)/lmus_func_views.sdc $(PNR_RUN) flow/lib/views.tcl \
-	    > $(@D)/views_$*.log 2>&1 || (tail -30 $(@D)/views_$*.log; exit 1)
-views: $(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(corner).lib) final
-	cp $(SDC) $(VIEWS)/
+# hand-off views, each mode and corner in a session of its own (flow/views.mk)
+views: hand-off-views final
 	@ls $(VIEWS)
 
 # every stage from a clean checkout, then the whole sign-off and the own checks
-OWN_CHECKS ?= checks test-checks
+OWN_CHECKS ?= checks test-checks integration-trial test-integration-trial
 SIGNOFF_FLAGS ?=
 signoff: views
 	set -o pipefail; signoff run signoff/lmus.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; verdict=$$?; \

@@ -10,24 +10,29 @@ INTEGRATION ?= $(BUILD)/integration
 VIEW_SUFFIX_slow := ss
 VIEW_SUFFIX_fast := ff
 VIEW_LIBS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(mode)_$(VIEW_SUFFIX_$(corner)).lib))
-VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS)/lmus_$(mode).sdc)
+VIEW_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(mode)_$(VIEW_SUFFIX_$(corner)).sdc))
+VIEW_SUFFIXES = $(foreach corner,$(CORNERS),$(corner) $(VIEW_SUFFIX_$(corner)))
 VIEW_FILES = $(VIEW_SDCS) $(VIEW_LIBS) $(VIEWS)/lmus.lef $(VIEWS)/lmus.v $(VIEWS)/lmus.spef $(VIEWS)/lmus.gds
 
 .PHONY: hand-off-views integration-trial test-integration-trial
 
 hand-off-views: $(VIEW_FILES)
 
-# constraints with the mean clock arrival as numbers, both corners in one session a mode; the hand-off copy keeps
-# the drivers, the model's copy goes without
-$(VIEWS)/lmus_%.sdc $(VIEWS)/work/lmus_%_model.sdc: constraints/%.sdc $(VIEW_DB) flow/lib/view_sdc.tcl $(VIEW_SCRIPTS)
+# constraints with the mean clock arrival of each corner as numbers, both corners in one session a mode; the
+# hand-off copy keeps the drivers, the model's copy goes without
+define view_constraints
+$(foreach corner,$(CORNERS),$(VIEWS)/lmus_$(1)_$(VIEW_SUFFIX_$(corner)).sdc $(VIEWS)/work/lmus_$(1)_$(VIEW_SUFFIX_$(corner))_model.sdc) &: \
+        constraints/$(1).sdc $(VIEW_DB) flow/lib/view_sdc.tcl $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)/work
-	MODE=$* STAGE_DIR=$(VIEWS) PREVIOUS_DB=$(VIEW_DB) CORNERS="$(CORNERS)" $(PNR_RUN) flow/lib/view_sdc.tcl \
-	    > $(VIEWS)/work/sdc_$*.log 2>&1 || (tail -30 $(VIEWS)/work/sdc_$*.log; exit 1)
-	@grep "^view_sdc:" $(VIEWS)/work/sdc_$*.log
+	MODE=$(1) STAGE_DIR=$(VIEWS) PREVIOUS_DB=$(VIEW_DB) CORNERS="$(CORNERS)" VIEW_SUFFIXES="$(VIEW_SUFFIXES)" \
+	    $$(PNR_RUN) flow/lib/view_sdc.tcl > $(VIEWS)/work/sdc_$(1).log 2>&1 || (tail -30 $(VIEWS)/work/sdc_$(1).log; exit 1)
+	@grep "^view_sdc:" $(VIEWS)/work/sdc_$(1).log
+endef
+$(foreach mode,$(MODES),$(eval $(call view_constraints,$(mode))))
 
 # Liberty of one mode at one corner, each in a session of its own
 define view_liberty
-$(VIEWS)/lmus_$(1)_$(3).lib: $(VIEWS)/work/lmus_$(1)_model.sdc $(VIEW_DB) flow/lib/views.tcl $(VIEW_SCRIPTS)
+$(VIEWS)/lmus_$(1)_$(3).lib: $(VIEWS)/work/lmus_$(1)_$(3)_model.sdc $(VIEW_DB) flow/lib/views.tcl $(VIEW_SCRIPTS)
 	MODE=$(1) VIEW_NAME=lmus_$(1)_$(3) VIEW_SDC=$$< STAGE_DIR=$(VIEWS) PREVIOUS_DB=$(VIEW_DB) CORNERS=$(2) \
 	    $$(PNR_RUN) flow/lib/views.tcl > $(VIEWS)/work/lmus_$(1)_$(3).log 2>&1 \
 	    || (tail -30 $(VIEWS)/work/lmus_$(1)_$(3).log; exit 1)

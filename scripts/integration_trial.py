@@ -285,7 +285,8 @@ def main():
     # views
     libs = {(mode, suffix): os.path.join(args.views, f"{top}_{mode}_{suffix}.lib")
             for mode in args.modes for _, suffix in corners}
-    sdcs = {mode: os.path.join(args.views, f"{top}_{mode}.sdc") for mode in args.modes}
+    sdcs = {(mode, suffix): os.path.join(args.views, f"{top}_{mode}_{suffix}.sdc")
+            for mode in args.modes for _, suffix in corners}
     expected = [os.path.join(args.views, f"{top}.{kind}") for kind in ("lef", "gds", "v", "spef")]
     expected += list(sdcs.values()) + list(libs.values())
     missing = [path for path in expected if not os.path.isfile(path) or not os.path.getsize(path)]
@@ -350,7 +351,7 @@ def main():
             report.item(False, "gds", f"not read: {error}")
 
     # constraints travel alone
-    for mode, path in sdcs.items():
+    for (mode, suffix), path in sdcs.items():
         if not os.path.isfile(path):
             continue
         with open(path) as sdc:
@@ -358,7 +359,7 @@ def main():
         outside = [line.strip() for line in text.splitlines()
                    if re.match(r"\s*source\b", line) or re.search(r"(^|\s)/\w", line.split("#")[0])
                    or "at_mean_arrival" in line or "mean_clock_arrival" in line]
-        report.item(not outside, f"sdc {mode}", "self-contained" if not outside else "reaches outside the view",
+        report.item(not outside, f"sdc {mode} {suffix}", "self-contained" if not outside else "reaches outside the view",
                     outside)
 
     # timing of each mode and corner: the Liberty in a top, against the final database
@@ -380,10 +381,10 @@ def main():
             if rtl is None:
                 continue
             write_top(rtl, top, os.path.join(args.work, "top.v"))
-            model_rows, model_unmatched = session(f"model_{mode}_{suffix}", timer, [lib, sdcs[mode]], STEP="model",
-                                                  CORNER=corner, LIBERTY=lib, SDC=sdcs[mode])
-            block_rows, block_unmatched = session(f"block_{mode}_{suffix}", router, [sdcs[mode]], STEP="block",
-                                                  MODE=mode, CORNER=corner, SDC=sdcs[mode])
+            model_rows, model_unmatched = session(f"model_{mode}_{suffix}", timer, [lib, sdcs[(mode, suffix)]],
+                                                  STEP="model", CORNER=corner, LIBERTY=lib, SDC=sdcs[(mode, suffix)])
+            block_rows, block_unmatched = session(f"block_{mode}_{suffix}", router, [sdcs[(mode, suffix)]],
+                                                  STEP="block", MODE=mode, CORNER=corner, SDC=sdcs[(mode, suffix)])
             if model_rows is not None:
                 pins = {row[1]: row[2] for row in model_rows if row[0] == "pin"}
                 passed, lines = compare_pins(rtl, pins)
