@@ -175,3 +175,21 @@ test-scan-shift: $(CELL_MODELS)
 	-$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) tests/cases/scan_gated/lmus.v scripts/scan_shift.sv \
 	    $(SIM_TOP) scan_shift +chains=$(CHECKS)/chains_bad.hex > $(CHECKS)/scan_shift_bad.log 2>&1
 	$(call expect_fail,$(CHECKS)/scan_shift_bad.log,scan-shift)
+
+# the issue-pick mutant against the original in the schedule model, to a bound, and a caught mutant that must fail
+MUTANT_PROOF ?= build/mutant-proof
+MUTANT_PROOF_CYCLES := 40
+
+.PHONY: mutant-proof test-mutant-proof
+
+mutant-proof:
+	@mkdir -p $(MUTANT_PROOF)
+	python3 scripts/mutant_proof/run.py slot-valid --work $(MUTANT_PROOF) --depth $(MUTANT_PROOF_CYCLES) \
+	    --seconds 2400 > $(MUTANT_PROOF)/slot_valid.log || (cat $(MUTANT_PROOF)/slot_valid.log; exit 1)
+	$(call expect_pass,$(MUTANT_PROOF)/slot_valid.log,mutant-proof)
+
+test-mutant-proof:
+	@mkdir -p $(MUTANT_PROOF)
+	-python3 scripts/mutant_proof/run.py first-column --work $(MUTANT_PROOF) --depth $(MUTANT_PROOF_CYCLES) \
+	    --seconds 600 > $(MUTANT_PROOF)/first_column.log
+	$(call expect_fail,$(MUTANT_PROOF)/first_column.log,mutant-proof)
