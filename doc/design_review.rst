@@ -4,7 +4,7 @@ Design review
 The plan of the block was reviewed before design work, by reviewers who had only the requirements and the plan, and a
 second time by reading the plan against the requirements. Each finding below came with a failing case. The
 specification carries every fix. The last column names the test or run that covers the finding. Every one of them
-passed in the release build (runs/04-release-build.rst) and, where continuous integration runs it, passes there.
+passed in the release 1.0 build (runs/06-release-1.0.rst) and, where continuous integration runs it, passes there.
 
 First review
 ------------

@@ -26,7 +26,7 @@ SLICE_LIMIT_UM := 1.0
         slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-final clock-tree-trial test-clock-tree \
         scan-shift test-scan-shift lanes-range pin-table test-pin-table
 
-checks: reset-xcheck reset-xcheck-netlist step-length slvt-share slice-check scan-shift clock-tree clock-tree-final
+checks: reset-xcheck reset-xcheck-netlist step-length lanes-range slvt-share slice-check scan-shift clock-tree clock-tree-final
 test-checks: test-reset-xcheck test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree \
              test-pin-table
 
