@@ -36,8 +36,8 @@ buffers in ``func``. Timing was met in both modes at all three corners, and the 
      - 49.2 mW, of which 42.1 mW in the macros
    * - static IR drop
      - 2.64% on VDD
-   * - DRC markers of the kit's deck
-     - 2,037, all M7.W.2
+   * - DRC markers of the kit's deck, on its sample of the die's 10 um windows
+     - 2,037, all M7.W.2 (the count of windows was not kept)
    * - coverage, lines and branches
      - 99.4%, 97.8%
 

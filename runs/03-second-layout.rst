@@ -41,9 +41,9 @@ Changes:
    * - static IR drop
      - 2.64% (18.5 mV)
      - 1.08% (7.6 mV)
-   * - DRC markers judged
+   * - DRC markers judged, on the deck's sample of 10 um windows
      - 2,037
-     - 0
+     - 0 (59 of the die's 294 windows)
    * - electrical misses
      - 1 slew, 33 unbuffered ports
      - 0

@@ -45,7 +45,8 @@ checkout. ``runs/signoff.csv`` holds the recorded figures, and later whole runs 
    * - static IR drop
      - 1.08% (7.6 mV)
    * - router and DRC violations
-     - 0, 0
+     - 0, 0 (DRC on the deck's sample of the die's 10 um windows; this run's count of windows was not kept, and the
+       same layout gave 59 of 294 in the second layout and in release 1.0)
    * - coverage, lines and branches
      - 99.4%, 97.9%
    * - mutants caught

@@ -3,7 +3,8 @@ Runs
 
 Slack and hold are the worst of ``func`` at the slow corner for setup and at any corner for hold, in ps. The stage
 reached, the overflow (gcell edges over capacity after global routing) and the DRC count (markers of the kit's deck
-that sign-off judges) are as each record gives them.
+that sign-off judges) are as each record gives them. The deck runs on a sample of the die's 10 um windows that the
+sign-off command draws (59 of 294 in the second layout and in release 1.0), so each DRC count is for its sample.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +63,15 @@ that sign-off judges) are as each record gives them.
      - not recorded
      - 0 (router)
      - not measured
+   * - `release 1.0 <06-release-1.0.rst>`_
+     - a055338
+     - GDS and views from a clean checkout, ECO stage unchanged, whole sign-off: SIGNOFF PASS
+     - +56.5
+     - 0
+     - +8.5
+     - 2 edges, 2 tracks over in all
+     - 0 (59 of 294 windows)
+     - 9,135 um2, 57.7%
 
 RTL freeze
 ----------
