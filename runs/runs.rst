@@ -72,6 +72,15 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - 2 edges, 2 tracks over in all
      - 0 (59 of 294 windows)
      - 9,135 um2, 57.7%
+   * - `integration trial <07-integration-trial.rst>`_
+     - a055338
+     - release 1.0 views read as an integrator would: PASS, every gap within 5 ps
+     - as release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------
