@@ -18,3 +18,5 @@ SIM_TOP = --top
 # elaboration alone, with a parameter of the top
 SIM_ELAB = $(SIM_TOOL) elab
 SIM_PARAMETER = -G
+# sequential equivalence of a mutant of the sequencer with the design as written
+MUTANT_EQUIV_RUN = bash tools/mutant_eqcheck.sh
