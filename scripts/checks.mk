@@ -193,3 +193,25 @@ test-mutant-proof:
 	-python3 scripts/mutant_proof/run.py first-column --work $(MUTANT_PROOF) --depth $(MUTANT_PROOF_CYCLES) \
 	    --seconds 600 > $(MUTANT_PROOF)/first_column.log
 	$(call expect_fail,$(MUTANT_PROOF)/first_column.log,mutant-proof)
+
+# the issue-pick mutant's outputs against the original's, with the data path, to a depth; not part of any other
+# target, since its SAT sweep has not finished (scripts/mutant_proof/README.rst)
+MUTANT_EQUIVALENCE ?= build/mutant-equivalence
+MUTANT_EQUIVALENCE_CYCLES ?= 40
+MUTANT_EQUIVALENCE_SECONDS ?= 3600
+
+.PHONY: mutant-equivalence mutant-block-equivalence
+
+mutant-equivalence:
+	@mkdir -p $(MUTANT_EQUIVALENCE)
+	python3 scripts/mutant_proof/equivalence.py slot-valid --work $(MUTANT_EQUIVALENCE) \
+	    --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_EQUIVALENCE_SECONDS) \
+	    > $(MUTANT_EQUIVALENCE)/slot_valid.log || (cat $(MUTANT_EQUIVALENCE)/slot_valid.log; exit 1)
+	$(call expect_pass,$(MUTANT_EQUIVALENCE)/slot_valid.log,mutant-equivalence)
+
+# the same mutant against the design as written by the sequential equivalence check of the whole block
+mutant-block-equivalence:
+	@mkdir -p $(MUTANT_EQUIVALENCE)
+	BUILD=$(BUILD) RTL_FILES="$(RTL_FILES)" MUTANT=slot-valid $(MUTANT_EQUIV_RUN) \
+	    > $(MUTANT_EQUIVALENCE)/block_slot_valid.log 2>&1 || (cat $(MUTANT_EQUIVALENCE)/block_slot_valid.log; exit 1)
+	$(call expect_pass,$(MUTANT_EQUIVALENCE)/block_slot_valid.log,mutant-block-equivalence)
