@@ -81,6 +81,15 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - 
      - 
      - 
+   * - `surviving mutant's outputs <08-mutant-outputs.rst>`_
+     - 2d495df
+     - two comparisons of the surviving mutant's outputs with the design's: no result (RTL and layout as release 1.0)
+     - as release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------
