@@ -5,8 +5,8 @@ The sign-off's mutant check leaves one survivor, the lane-issue pick in ``lmus_s
 The bounded check on record since release 1.0 (``make mutant-proof``) compares the design's step rules, not its
 outputs, assumes the original's rules, and leaves the step from the rules to the outputs to reasoning. This record
 covers two attempts to compare the outputs themselves. Neither finished, so the mutant is still a survivor. The RTL,
-the flow and the release figures are unchanged (release 1.0, a055338); the scripts below are from commit 2d495df (the output comparison) and 25d5199 (the
-whole-block run).
+the flow and the release figures are unchanged (release 1.0, a055338); the scripts below are from commits 2d495df
+(the output comparison) and 25d5199 (the whole-block run).
 
 Outputs of the five units, unrolled from reset
 ----------------------------------------------
