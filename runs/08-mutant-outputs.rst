@@ -63,11 +63,11 @@ state before the cut was added):
    * - ``&fraig -x``
      - no
      - 48 min
-     - no result, 8.7% of the nodes swept
+     - no result; its progress figure stood at 8.7%
    * - ``&fraig -y``
      - no
      - 48 min
-     - no result, 9.2% of the nodes swept
+     - no result; its progress figure stood at 9.2%
    * - ``dprove``
      - no
      - 48 min
@@ -75,7 +75,7 @@ state before the cut was added):
    * - ``&cec -m``
      - no
      - 48 min
-     - no output
+     - printed nothing past its start
    * - ``iprove``
      - yes
      - 67 min
@@ -83,7 +83,7 @@ state before the cut was added):
    * - ``&fraig -x``
      - yes
      - 67 min
-     - no result, 10.1% of the nodes swept
+     - no result; its progress figure stood at 10.1%
 
 ``iprove`` on the caught mutant's 32- and 36-cycle miters ran 21 minutes without a result either. Earlier in the same
 session, ``bmc3`` on a sequential miter of four of these units (without the loader, and without the shared structure)
@@ -96,10 +96,9 @@ Sequential equivalence of the whole block
 
 ``make mutant-block-equivalence`` (its script is in ``tools/``, see tools/README.rst) gives the whole block to the
 equivalence tool: the RTL as written is the reference, and the candidate is the synthesized netlist of the RTL with the
-mutated sequencer.
-Registers are free, that is matched by behaviour and not by name, both designs are compared after the reset,
-``scan_en`` is held at 0, and no rule on pulses applies (glitches and crossings are not judged). There is no bound in
-this check, so a pass would have settled the mutant.
+mutated sequencer. Registers are free, that is matched by behaviour and not by name, both designs are compared after
+the reset, ``scan_en`` is held at 0, and no rule on pulses applies (glitches and crossings are not judged). There is no
+bound in this check, so a pass would have settled the mutant.
 
 It gave no answer, for the survivor and for the caught mutant alike: the search for a relation between the two
 designs' registers used up its share of the budget after 28 minutes of a 40-minute run (8 threads for the survivor, 4
@@ -112,4 +111,4 @@ What stays open
 
 The survivor is still a survivor. What is proved: over the first 40 cycles after reset the mutant keeps every step
 rule that the original keeps (``make mutant-proof``), and no output of the block can depend on it in the first 39
-cycles. What is not: any output from cycle 39 on, and any cycle past 40.
+cycles. What is not: any output from cycle 39 on.
