@@ -104,7 +104,7 @@ It gave no answer, for the survivor and for the caught mutant alike: the search 
 designs' registers used up its share of the budget after 28 minutes of a 40-minute run (8 threads for the survivor, 4
 for the caught mutant, side by side). Its diagnosis listed 177 and 4 compared points that differ under the register
 pairing it had reached, with no counterexample, so the check has not been seen to catch the bad mutant either. A
-second run on the survivor alone, with a 60-minute budget on 6 threads from commit fc60d47's script, ended the same
+second run on the survivor alone, with a 60-minute budget on 6 threads from commit 25d5199's script, ended the same
 way after 40 minutes. Short excerpts of the logs are in ``tools/logs/``.
 
 What stays open
