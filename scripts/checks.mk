@@ -194,13 +194,14 @@ test-mutant-proof:
 	    --seconds 600 > $(MUTANT_PROOF)/first_column.log
 	$(call expect_fail,$(MUTANT_PROOF)/first_column.log,mutant-proof)
 
-# the issue-pick mutant's outputs against the original's, with the data path, to a depth; not part of any other
-# target, since its SAT sweep has not finished (scripts/mutant_proof/README.rst)
+# the issue-pick mutant's outputs against the original's, with the data path and the multipliers' products tied by
+# consistency, from reset to a depth (scripts/mutant_proof/README.rst); and the caught mutant of the first column,
+# whose difference the same check must find within the same depth
 MUTANT_EQUIVALENCE ?= build/mutant-equivalence
-MUTANT_EQUIVALENCE_CYCLES ?= 40
-MUTANT_EQUIVALENCE_SECONDS ?= 3600
+MUTANT_EQUIVALENCE_CYCLES ?= 48
+MUTANT_EQUIVALENCE_SECONDS ?= 7200
 
-.PHONY: mutant-equivalence mutant-block-equivalence
+.PHONY: mutant-equivalence test-mutant-equivalence mutant-block-equivalence
 
 mutant-equivalence:
 	@mkdir -p $(MUTANT_EQUIVALENCE)
@@ -208,6 +209,16 @@ mutant-equivalence:
 	    --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_EQUIVALENCE_SECONDS) \
 	    > $(MUTANT_EQUIVALENCE)/slot_valid.log || (cat $(MUTANT_EQUIVALENCE)/slot_valid.log; exit 1)
 	$(call expect_pass,$(MUTANT_EQUIVALENCE)/slot_valid.log,mutant-equivalence)
+
+# a time-out also prints FAIL, so the caught mutant must fail with a difference that the replay places in a cycle
+test-mutant-equivalence:
+	@mkdir -p $(MUTANT_EQUIVALENCE)
+	-python3 scripts/mutant_proof/equivalence.py first-column --work $(MUTANT_EQUIVALENCE) \
+	    --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_EQUIVALENCE_SECONDS) \
+	    > $(MUTANT_EQUIVALENCE)/first_column.log
+	@grep -q '^mutant-equivalence: FAIL, first-column: an output differs' $(MUTANT_EQUIVALENCE)/first_column.log \
+	    || (echo "mutant-equivalence: the caught mutant failed without a difference"; exit 1)
+	$(call expect_fail,$(MUTANT_EQUIVALENCE)/first_column.log,mutant-equivalence)
 
 # the same mutant against the design as written by the sequential equivalence check of the whole block
 mutant-block-equivalence:

@@ -2,13 +2,16 @@
 """Compare the outputs of one mutant of the sequencer with those of the design as written, cycle by cycle, to a depth.
 
 The model is the loader, both lanes, the register file, the pivot unit and the sequencer, wired as in the block's
-top (core_model.py), with the rest of the block as free inputs and scan_en held low. All steps start from reset:
-1. first_action: on one copy with the mutant on, the first cycle ARM in which the mutated value can differ from
-   the value as written. Before ARM the mutant acts as the design as written.
-2. equivalence: two copies of one netlist, the mutant off in the first and on from ARM in the second. In cycle ARM
-   the data registers of both take one shared free value each, which only adds behaviour.
-3. the first cycle in which an output can depend on the mutant, from the miter unrolled and structurally hashed.
-4. SAT sweeping of the miter unrolled to the depth: no output may differ in any cycle.
+top (core_model.py), with the rest of the block as free inputs and scan_en held low. The lanes' and the pivot unit's
+multipliers are cut out (free_products.py): each product is a free value that only has to agree with a product of the
+other copy that had the same operands (consistency.py). All steps start from reset:
+1. first_action: on one copy with the mutant on and the products free, the first cycle ARM in which the mutated
+   value can differ from the value as written. Before ARM the mutant acts as the design as written.
+2. equivalence: two copies of one netlist, the mutant off in the first and on from ARM in the second, the core reset
+   asserted in the first cycle only. In cycle ARM the data registers of both take one shared free value each, which
+   only adds behaviour.
+3. the miter unrolled to the depth and structurally hashed: if no output is left, none can depend on the mutant.
+4. a SAT solver on the unrolled miter: no output may differ in any cycle. A difference is decoded to its cycle.
 A step that does not finish within its budget fails the check.
 """
 import argparse
@@ -49,6 +52,7 @@ parser.add_argument("mutant")
 parser.add_argument("--work", required=True)
 parser.add_argument("--depth", type=int, required=True, help="cycles from reset, at most 255")
 parser.add_argument("--seconds", type=int, required=True, help="budget of each step")
+parser.add_argument("--window", type=int, default=2, help="cycles back in which a product of the other copy is looked up")
 args = parser.parse_args()
 started = time.time()
 
@@ -79,7 +83,7 @@ shutil.rmtree(work, ignore_errors=True)
 work.mkdir(parents=True)
 for source in SOURCES:
     shutil.copy(ROOT / source, work)
-for name in ("core.ys", "wrap.ys", "first_action.v", "equivalence.v"):
+for name in ("word.ys", "core.ys", "wrap.ys", "first_action.v"):
     shutil.copy(HERE / name, work)
 width = run([sys.executable, str(HERE / "core_model.py"), str(ROOT / "rtl/lmus.sv"), "core.sv"], "core_model.log",
             60).strip()
@@ -88,7 +92,9 @@ if not width.isdigit():
 run([sys.executable, str(HERE / "mutate.py"), "--armed", args.mutant, str(ROOT / "rtl/lmus_seq.sv"), "seq_mutant.sv"],
     "mutate.log", 60)
 
-# one netlist of the core, read by both checks
+# one netlist of the core with its multipliers cut out, read by both checks
+run(["yosys", "-q", "-l", "word.yosys.log", "word.ys"], "word.out", 1200)
+run([sys.executable, str(HERE / "free_products.py"), "word.il", "word_free.il", "products.json"], "free_products.log", 60)
 run(["yosys", "-q", "-l", "core.yosys.log", "core.ys"], "core.out", 1200)
 for wrapper in ("first_action", "equivalence"):
     script = (work / "wrap.ys").read_text().replace("WRAPPER", wrapper)
@@ -106,6 +112,7 @@ if not acts:
         sys.exit(0)
     fail(f"no first cycle found and the search did not reach {args.depth} cycles, see first_action.abc.log")
 arm = int(acts.group(1))
+
 
 def cut_data(source, target):
     """Give every data register a multiplexer that loads a value from the input cut_value while cut is high."""
@@ -140,45 +147,76 @@ def cut_data(source, target):
     return count
 
 
-def unrolled(depth):
-    """The miter unrolled from reset to the depth, structurally hashed; its size in AND nodes."""
-    found = run(["yosys-abc", "-c", f"read_aiger equivalence.aig; strash; frames -F {depth} -i; strash; orpos; "
-                 f"print_stats; write_aiger unrolled_{depth}.aig"], f"unrolled_{depth}.log", 1800)
-    size = re.search(r"and =\s*(\d+)", found)
-    if not size:
-        fail(f"no size of the miter unrolled to {depth} cycles, see unrolled_{depth}.log")
-    return int(size.group(1))
-
-
-# 2. both copies with their data cut to shared free values in cycle ARM
+# 2. both copies with their data cut to shared free values in cycle ARM, and their products tied by consistency
 registers = cut_data(work / "core.il", work / "core_cut.il")
 if registers == 0:
     fail("no data register found in the core's netlist")
+run([sys.executable, str(HERE / "consistency.py"), "products.json", "equivalence.v", "--window", str(args.window)],
+    "consistency.log", 60)
 text = (work / "equivalence.ys").read_text()
 text = text.replace("read_rtlil core.il", "read_rtlil core_cut.il")
 text = text.replace("read_verilog -formal equivalence.v",
                     f"read_verilog -formal -DWIDTH={width} -DARM={arm} -DDATA={registers} equivalence.v")
 (work / "equivalence.ys").write_text(text)
 run(["yosys", "-q", "-l", "equivalence.yosys.log", "equivalence.ys"], "equivalence.out", 1200)
+print(f"mutant-equivalence: {args.mutant}: the mutant first acts in cycle {arm} after reset; {registers} data "
+      f"registers cut in cycle {arm}; products looked up {args.window} cycles back")
 
-# 3. the first cycle in which an output can depend on the mutant at all: before it, the unrolled miter hashes to a
-# constant
-low, high = arm, args.depth
-if unrolled(high) == 0:
-    print(f"mutant-equivalence: PASS, {args.mutant}: the mutant first acts in cycle {arm} after reset, and no output "
-          f"depends on it in the first {args.depth} cycles")
+# 3. the miter unrolled from reset to the depth, one output per cycle, structurally hashed
+found = run(["yosys-abc", "-c", f"read_aiger equivalence.aig; strash; frames -F {args.depth} -i; strash; "
+             f"print_stats; write_aiger cycles.aig; orpos; strash; print_stats; write_aiger unrolled.aig"],
+            "unrolled.log", 1800)
+sizes = re.findall(r"and =\s*(\d+)", found)
+if len(sizes) != 2:
+    fail(f"no size of the miter unrolled to {args.depth} cycles, see {work / 'unrolled.log'}")
+header, first = (work / "unrolled.aig").read_bytes().split(b"\n")[:2]
+if header.split()[3:5] != [b"0", b"1"]:
+    fail(f"the unrolled miter has not one output and no registers: {header.decode(errors='replace')}")
+if int(sizes[1]) == 0 and first.strip() == b"0":
+    print(f"mutant-equivalence: PASS, {args.mutant}: no output depends on the mutant in the first {args.depth} "
+          f"cycles after reset (the unrolled miter hashes to a constant 0)")
     sys.exit(0)
-while high - low > 1:
-    middle = (low + high) // 2
-    if unrolled(middle) == 0:
-        low = middle
-    else:
-        high = middle
-print(f"mutant-equivalence: {args.mutant}: the mutant first acts in cycle {arm} after reset, and an output can "
-      f"depend on it from cycle {high - 1} on; {registers} data registers cut in cycle {arm}")
+print(f"mutant-equivalence: {args.mutant}: the miter unrolled to {args.depth} cycles holds {sizes[1]} AND nodes")
 
-# 4. SAT sweeping of the miter unrolled to the depth
-proved = run(["yosys-abc", "-c", f"read_aiger unrolled_{args.depth}.aig; dc2; print_stats; iprove -v"],
+
+def evaluate(aiger, values):
+    """The outputs of a binary AIGER file without latches for one assignment of its inputs."""
+    data = aiger.read_bytes()
+    header, rest = data.split(b"\n", 1)
+    m, i, l, o, a = (int(field) for field in header.split()[1:6])
+    if l != 0 or len(values) != i:
+        fail(f"{aiger.name}: {l} latches and {i} inputs, {len(values)} values")
+    lines = rest.split(b"\n", o)
+    outputs, binary = [int(line) for line in lines[:o]], lines[o]
+    value = bytearray(2 * (m + 1))
+    for k in range(i):
+        value[2 * (k + 1)] = values[k]
+        value[2 * (k + 1) + 1] = 1 - values[k]
+    value[1] = 1
+    position = 0
+
+    def number():
+        nonlocal position
+        result, shift = 0, 0
+        while True:
+            byte = binary[position]
+            position += 1
+            result |= (byte & 0x7F) << shift
+            if not byte & 0x80:
+                return result
+            shift += 7
+
+    for k in range(a):
+        lhs = 2 * (i + 1 + k)
+        rhs0 = lhs - number()
+        rhs1 = rhs0 - number()
+        value[lhs] = value[rhs0] & value[rhs1]
+        value[lhs + 1] = 1 - value[lhs]
+    return [value[literal] for literal in outputs]
+
+
+# 4. a SAT solver on the unrolled miter
+proved = run(["yosys-abc", "-c", "read_aiger unrolled.aig; dsat -v; write_cex -n difference.cex"],
              "equivalence.abc.log", args.seconds)
 minutes = (time.time() - started) / 60
 if re.search(r"^UNSATISFIABLE", proved, re.MULTILINE):
@@ -186,5 +224,10 @@ if re.search(r"^UNSATISFIABLE", proved, re.MULTILINE):
           f"{args.depth} cycles ({minutes:.0f} min)")
     sys.exit(0)
 if re.search(r"^SATISFIABLE", proved, re.MULTILINE):
-    fail(f"an output differs from the design as written within the first {args.depth} cycles ({minutes:.0f} min)")
+    bits = [int(word.split("=")[-1]) for word in (work / "difference.cex").read_text().split() if "=" in word]
+    differs = [cycle for cycle, bit in enumerate(evaluate(work / "cycles.aig", bits)) if bit]
+    if not differs:
+        fail(f"the solver's difference does not replay on the unrolled miter, see {work / 'difference.cex'}")
+    fail(f"an output differs from the design as written in cycle {differs[0]} after reset ({minutes:.0f} min), "
+         f"see {work / 'difference.cex'}")
 fail(f"undecided within {args.seconds} s, see {work / 'equivalence.abc.log'}")

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Cut the multipliers of the lanes and the pivot unit out of the five units' word-level netlist.
+
+Each multiplier cell ($mul) whose operands come from a lane or the pivot unit is removed. Its product becomes an
+input of the module (free_y<N>) and its two operands become outputs (free_a<N>, free_b<N>), so that the check around
+the netlist decides what each product may be (consistency.py). The multipliers of the loader's address arithmetic
+stay, since they only ever see small constants and counters.
+
+Writes the netlist and a JSON list of the cut multipliers: index, cell name, family, and the widths of the operands
+and the product. Multipliers of one family compute one function: the same source expression in each lane or in each
+pipe of the pivot unit, with the same widths and signedness.
+"""
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+# the operands' instance names that differ between members of one family
+MEMBER = re.compile(r"g_lane\[\d+\]|g_pipe\[\d+\]")
+CUT = re.compile(r"g_lane\[\d+\]|u_pivot\.")
+PARAMETERS = ("A_SIGNED", "A_WIDTH", "B_SIGNED", "B_WIDTH", "Y_WIDTH")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("source", help="word-level RTLIL of the five units, one module")
+parser.add_argument("output", help="the same netlist with the multipliers cut out")
+parser.add_argument("products", help="JSON list of the cut multipliers")
+args = parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"free_products: {message}")
+
+
+text = pathlib.Path(args.source).read_text()
+if len(re.findall(r"(?m)^module ", text)) != 1:
+    fail(f"{args.source} does not hold exactly one module")
+cells = []
+
+
+def cut(match):
+    """Remove one multiplier of a lane or the pivot unit and note its operands and product."""
+    name, body = match.group(1), match.group(2)
+    parameters = dict(re.findall(r"parameter \\(\w+) (\S+)", body))
+    connections = dict(re.findall(r"connect \\([ABY]) (.*)", body))
+    if set(connections) != {"A", "B", "Y"} or any(p not in parameters for p in PARAMETERS):
+        fail(f"multiplier {name} has an unexpected form")
+    if not CUT.search(connections["A"] + connections["B"]):
+        return match.group(0)
+    family = MEMBER.sub("*", connections["A"] + " * " + connections["B"])
+    family += " / " + ",".join(parameters[p] for p in PARAMETERS)
+    cells.append({"index": len(cells), "cell": name, "family": family, "a": int(parameters["A_WIDTH"]),
+                  "b": int(parameters["B_WIDTH"]), "y": int(parameters["Y_WIDTH"]), "A": connections["A"],
+                  "B": connections["B"], "Y": connections["Y"]})
+    return ""
+
+
+text = re.sub(r"(?ms)^  cell \$mul (\S+)\n(.*?)^  end\n", cut, text)
+if not cells:
+    fail("no multiplier of a lane or the pivot unit found")
+
+# new ports after the last port, numbered on from it; connections before the module's end
+declarations = list(re.finditer(r"(?m)^  wire .*(?:input|output) (\d+) .*$", text))
+number = max(int(d.group(1)) for d in declarations)
+ports, connections = [], []
+for cell in cells:
+    i = cell["index"]
+    for name, direction, width in ((f"free_y{i}", "input", cell["y"]), (f"free_a{i}", "output", cell["a"]),
+                                   (f"free_b{i}", "output", cell["b"])):
+        number += 1
+        ports.append(f"  wire width {width} {direction} {number} \\{name}")
+    connections += [f"  connect {cell['Y']} \\free_y{i}", f"  connect \\free_a{i} {cell['A']}",
+                    f"  connect \\free_b{i} {cell['B']}"]
+anchor = declarations[-1].end() + 1
+text = text[:anchor] + "\n".join(ports) + "\n" + text[anchor:]
+end = text.rindex("\nend")
+text = text[:end] + "\n" + "\n".join(connections) + text[end:]
+pathlib.Path(args.output).write_text(text)
+pathlib.Path(args.products).write_text(json.dumps(cells, indent=1) + "\n")
+families = {cell["family"] for cell in cells}
+print(f"free_products: {len(cells)} multipliers in {len(families)} families cut out")
