@@ -4,7 +4,7 @@
 The netlist (core_gates) has its lanes' and pivot unit's multipliers cut out (free_products.py). Here each product is
 a free input in each copy and cycle, except where the rules below give it a value, which each follow from a
 multiplier being a function:
-- a product with a zero operand is zero;
+- a product with a zero operand is zero (multipliers only);
 - a product takes the value of a product of the same family, of either copy, in the same cycle or up to WINDOW cycles
   earlier, that had the same operands (in the same cycle, only a member of its family that comes earlier in the
   list, so that no loop forms).
@@ -88,8 +88,11 @@ for cell in cells:
     out(f"  // {cell['family']}")
     for copy in "ab":
         out(f"  wire [{cell['a'] - 1}:0] a{copy}{i};")
-        out(f"  wire [{cell['b'] - 1}:0] b{copy}{i};")
-        out(f"  wire [{width - 1}:0] x{copy}{i} = {{a{copy}{i}, b{copy}{i}}};")
+        if cell["b"]:
+            out(f"  wire [{cell['b'] - 1}:0] b{copy}{i};")
+            out(f"  wire [{width - 1}:0] x{copy}{i} = {{a{copy}{i}, b{copy}{i}}};")
+        else:
+            out(f"  wire [{width - 1}:0] x{copy}{i} = a{copy}{i};")
         out(f"  reg [{cell['y'] - 1}:0] y{copy}{i};")
         out(f"  reg [{width - 1}:0] hx{copy}{i} [1:{window}];")
         out(f"  reg [{cell['y'] - 1}:0] hy{copy}{i} [1:{window}];")
@@ -130,7 +133,8 @@ for members in families.values():
             # the same multiplier of the first copy in the same cycle comes first in the second copy, then zero
             zero = (f"a{copy}{i} == {cell_width(i, 'a')}'d0 || b{copy}{i} == {cell_width(i, 'b')}'d0",
                     f"{cell_width(i, 'y')}'d0")
-            rules.insert(1 if copy == "b" else 0, zero)
+            if cells[i].get("kind", "multiplier") == "multiplier":
+                rules.insert(1 if copy == "b" else 0, zero)
             for when, value in reversed(rules):
                 out(f"    if ({when})")
                 out(f"      y{copy}{i} = {value};")
@@ -144,7 +148,9 @@ def instance(name, armed, copy, observed):
     connections += [("observed", observed), ("differs", ""), ("cut", "cut"), ("cut_value", "cut_value")]
     for cell in cells:
         i = cell["index"]
-        connections += [(f"free_y{i}", f"y{copy}{i}"), (f"free_a{i}", f"a{copy}{i}"), (f"free_b{i}", f"b{copy}{i}")]
+        connections += [(f"free_y{i}", f"y{copy}{i}"), (f"free_a{i}", f"a{copy}{i}")]
+        if cell["b"]:
+            connections.append((f"free_b{i}", f"b{copy}{i}"))
     out("")
     out(f"  core_gates {name} (")
     out(",\n".join(f"    .{port:<14}({signal})" for port, signal in connections))

@@ -52,7 +52,9 @@ parser.add_argument("mutant")
 parser.add_argument("--work", required=True)
 parser.add_argument("--depth", type=int, required=True, help="cycles from reset, at most 255")
 parser.add_argument("--seconds", type=int, required=True, help="budget of each step")
-parser.add_argument("--window", type=int, default=2, help="cycles back in which a product of the other copy is looked up")
+parser.add_argument("--window", type=int, default=2, help="cycles back in which a product is looked up")
+parser.add_argument("--lane-results", action="store_true",
+                    help="cut each lane's result computation out too, as a function of its product stage")
 args = parser.parse_args()
 started = time.time()
 
@@ -93,8 +95,17 @@ run([sys.executable, str(HERE / "mutate.py"), "--armed", args.mutant, str(ROOT /
     "mutate.log", 60)
 
 # one netlist of the core with its multipliers cut out, read by both checks
+cut = []
+if args.lane_results:
+    # keep the saturation out of the result registers' synchronous reset, so that their next value is one signal
+    word = (work / "word.ys").read_text()
+    if word.count("\nopt -fast\n") != 1:
+        fail("word.ys has not one 'opt -fast' line")
+    (work / "word.ys").write_text(word.replace("\nopt -fast\n", "\nopt -fast -nosdff\n"))
+    cut = ["--lane-results"]
 run(["yosys", "-q", "-l", "word.yosys.log", "word.ys"], "word.out", 1200)
-run([sys.executable, str(HERE / "free_products.py"), "word.il", "word_free.il", "products.json"], "free_products.log", 60)
+run([sys.executable, str(HERE / "free_products.py"), "word.il", "word_free.il", "products.json"] + cut,
+    "free_products.log", 60)
 run(["yosys", "-q", "-l", "core.yosys.log", "core.ys"], "core.out", 1200)
 for wrapper in ("first_action", "equivalence"):
     script = (work / "wrap.ys").read_text().replace("WRAPPER", wrapper)

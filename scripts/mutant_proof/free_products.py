@@ -25,6 +25,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("source", help="word-level RTLIL of the five units, one module")
 parser.add_argument("output", help="the same netlist with the multipliers cut out")
 parser.add_argument("products", help="JSON list of the cut multipliers")
+parser.add_argument("--lane-results", action="store_true",
+                    help="also cut each lane's result registers' next value, a function of its product stage")
 args = parser.parse_args()
 
 
@@ -49,7 +51,8 @@ def cut(match):
         return match.group(0)
     family = MEMBER.sub("*", connections["A"] + " * " + connections["B"])
     family += " / " + ",".join(parameters[p] for p in PARAMETERS)
-    cells.append({"index": len(cells), "cell": name, "family": family, "a": int(parameters["A_WIDTH"]),
+    cells.append({"index": len(cells), "cell": name, "family": family, "kind": "multiplier",
+                  "a": int(parameters["A_WIDTH"]),
                   "b": int(parameters["B_WIDTH"]), "y": int(parameters["Y_WIDTH"]), "A": connections["A"],
                   "B": connections["B"], "Y": connections["Y"]})
     return ""
@@ -59,6 +62,36 @@ text = re.sub(r"(?ms)^  cell \$mul (\S+)\n(.*?)^  end\n", cut, text)
 if not cells:
     fail("no multiplier of a lane or the pivot unit found")
 
+# each lane's result registers load saturate(product entry - quotients - carries): a function of the lane's product
+# stage registers, the same in both lanes, so their next value can be cut out like a product
+LANE_OPERANDS = ["quotient_q[3]", "quotient_q[2]", "quotient_q[1]", "quotient_q[0]", "carry_q", "product_entry_im_q",
+                 "product_entry_re_q"]
+if args.lane_results:
+    lanes = sorted(set(re.findall(r"\\g_lane\[(\d+)\]\.u_lane\.result_re_q\n", text)))
+    if not lanes:
+        fail("no lane result register found")
+    for lane in lanes:
+        index = len(cells)
+        prefix = f"\\g_lane[{lane}].u_lane."
+        slices = {"re": f"\\free_y{index} [17:0]", "im": f"\\free_y{index} [35:18]"}
+        for part, target in slices.items():
+            pattern = re.compile(r"(?m)^  cell \$dffe (\S+)\n((?:    .*\n)*?)    connect \\D (.*)\n    connect \\Q "
+                                 + re.escape(prefix + f"result_{part}_q") + r"\n  end\n")
+            found = pattern.findall(text)
+            if len(found) != 1:
+                fail(f"lane {lane}: result_{part}_q is not one enabled register ({len(found)} found)")
+            text = pattern.sub(lambda m: m.group(0).replace(f"    connect \\D {m.group(3)}\n",
+                                                           f"    connect \\D {target}\n"), text)
+        widths = {}
+        for operand in LANE_OPERANDS:
+            declared = re.search(r"(?m)^  wire (?:width (\d+) )?" + re.escape(prefix + operand) + "$", text)
+            if not declared:
+                fail(f"lane {lane}: no wire {operand}")
+            widths[operand] = int(declared.group(1) or 1)
+        cells.append({"index": index, "cell": f"lane {lane} result", "family": "lane result", "kind": "function",
+                      "a": sum(widths.values()), "b": 0, "y": 36,
+                      "A": "{ " + " ".join(prefix + operand for operand in LANE_OPERANDS) + " }", "B": "", "Y": ""})
+
 # new ports after the last port, numbered on from it; connections before the module's end
 declarations = list(re.finditer(r"(?m)^  wire .*(?:input|output) (\d+) .*$", text))
 number = max(int(d.group(1)) for d in declarations)
@@ -67,10 +100,12 @@ for cell in cells:
     i = cell["index"]
     for name, direction, width in ((f"free_y{i}", "input", cell["y"]), (f"free_a{i}", "output", cell["a"]),
                                    (f"free_b{i}", "output", cell["b"])):
-        number += 1
-        ports.append(f"  wire width {width} {direction} {number} \\{name}")
-    connections += [f"  connect {cell['Y']} \\free_y{i}", f"  connect \\free_a{i} {cell['A']}",
-                    f"  connect \\free_b{i} {cell['B']}"]
+        if width:
+            number += 1
+            ports.append(f"  wire width {width} {direction} {number} \\{name}")
+    connections.append(f"  connect \\free_a{i} {cell['A']}")
+    if cell["kind"] == "multiplier":
+        connections += [f"  connect {cell['Y']} \\free_y{i}", f"  connect \\free_b{i} {cell['B']}"]
 anchor = declarations[-1].end() + 1
 text = text[:anchor] + "\n".join(ports) + "\n" + text[anchor:]
 end = text.rindex("\nend")
@@ -78,4 +113,4 @@ text = text[:end] + "\n" + "\n".join(connections) + text[end:]
 pathlib.Path(args.output).write_text(text)
 pathlib.Path(args.products).write_text(json.dumps(cells, indent=1) + "\n")
 families = {cell["family"] for cell in cells}
-print(f"free_products: {len(cells)} multipliers in {len(families)} families cut out")
+print(f"free_products: {len(cells)} functions in {len(families)} families cut out")
