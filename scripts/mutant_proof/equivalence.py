@@ -55,6 +55,8 @@ parser.add_argument("--seconds", type=int, required=True, help="budget of each s
 parser.add_argument("--window", type=int, default=2, help="cycles back in which a product is looked up")
 parser.add_argument("--lane-results", action="store_true",
                     help="cut each lane's result computation out too, as a function of its product stage")
+parser.add_argument("--pivot-functions", action="store_true",
+                    help="cut each pivot pipe's scaled value and diagonal update out too, as functions of its registers")
 args = parser.parse_args()
 started = time.time()
 
@@ -103,6 +105,8 @@ if args.lane_results:
         fail("word.ys has not one 'opt -fast' line")
     (work / "word.ys").write_text(word.replace("\nopt -fast\n", "\nopt -fast -nosdff\n"))
     cut = ["--lane-results"]
+if args.pivot_functions:
+    cut.append("--pivot-functions")
 run(["yosys", "-q", "-l", "word.yosys.log", "word.ys"], "word.out", 1200)
 run([sys.executable, str(HERE / "free_products.py"), "word.il", "word_free.il", "products.json"] + cut,
     "free_products.log", 60)

@@ -27,6 +27,8 @@ parser.add_argument("output", help="the same netlist with the multipliers cut ou
 parser.add_argument("products", help="JSON list of the cut multipliers")
 parser.add_argument("--lane-results", action="store_true",
                     help="also cut each lane's result registers' next value, a function of its product stage")
+parser.add_argument("--pivot-functions", action="store_true",
+                    help="also cut each pivot pipe's scaled value and diagonal update, functions of its registers")
 args = parser.parse_args()
 
 
@@ -92,6 +94,58 @@ if args.lane_results:
                       "a": sum(widths.values()), "b": 0, "y": 36,
                       "A": "{ " + " ".join(prefix + operand for operand in LANE_OPERANDS) + " }", "B": "", "Y": ""})
 
+
+
+def aliases(name):
+    """The names of one net: the wire and every wire connected to it as a whole."""
+    found, grown = {name}, True
+    pairs = re.findall(r"(?m)^  connect (\\\S+) (\\\S+)$", text)
+    while grown:
+        grown = False
+        for left, right in pairs:
+            if (left in found) != (right in found):
+                found |= {left, right}
+                grown = True
+    return found
+
+
+def cut_driver(name, high, low, target):
+    """Drive bits high:low of a named net from target instead of the cell output that drives them."""
+    global text
+    names = aliases(name)
+    pattern = re.compile(r"(?m)^    connect \\Y (\\\S+) \[" + f"{high}:{low}" + r"\]$")
+    found = [m for m in pattern.finditer(text) if m.group(1) in names]
+    if len(found) != 1:
+        fail(f"bits {high}:{low} of {name} are not driven by one cell output ({len(found)} found)")
+    dummy = f"$function_cut_{len(cuts)}"
+    cuts.append(f"  wire width {high - low + 1} {dummy}")
+    text = text[:found[0].start()] + f"    connect \\Y {dummy}" + text[found[0].end():]
+    cut_connections.append(f"  connect {found[0].group(1)} [{high}:{low}] {target}")
+
+
+cuts, cut_connections = [], []
+PIVOT = [("pivot scaled", 36, lambda k: [(f"\\u_pivot.g_pipe[{k}].scaled", 17, 0, "[17:0]"),
+                                          (f"\\u_pivot.g_pipe[{k}].scaled", 35, 18, "[35:18]")],
+          ["product_shift_q", "product_im_q", "product_re_q"]),
+         ("pivot diagonal", 18, lambda k: [("\\u_pivot.diag_data", 18 * k + 17, 18 * k, "")],
+          ["update_carry_q", "update_im_q", "update_re_q", "update_diagonal_q"])]
+if args.pivot_functions:
+    for family, width, drivers, operands in PIVOT:
+        for k in range(2):
+            index = len(cells)
+            for name, high, low, part in drivers(k):
+                cut_driver(name, high, low, f"\\free_y{index}" + (f" {part}" if part else ""))
+            prefix = f"\\u_pivot.g_pipe[{k}]."
+            total = 0
+            for operand in operands:
+                declared = re.search(r"(?m)^  wire (?:width (\d+) )?" + re.escape(prefix + operand) + "$", text)
+                if not declared:
+                    fail(f"pipe {k}: no wire {operand}")
+                total += int(declared.group(1) or 1)
+            cells.append({"index": index, "cell": f"pipe {k} {family}", "family": family, "kind": "function",
+                          "a": total, "b": 0, "y": width,
+                          "A": "{ " + " ".join(prefix + operand for operand in operands) + " }", "B": "", "Y": ""})
+
 # new ports after the last port, numbered on from it; connections before the module's end
 declarations = list(re.finditer(r"(?m)^  wire .*(?:input|output) (\d+) .*$", text))
 number = max(int(d.group(1)) for d in declarations)
@@ -107,9 +161,9 @@ for cell in cells:
     if cell["kind"] == "multiplier":
         connections += [f"  connect {cell['Y']} \\free_y{i}", f"  connect \\free_b{i} {cell['B']}"]
 anchor = declarations[-1].end() + 1
-text = text[:anchor] + "\n".join(ports) + "\n" + text[anchor:]
+text = text[:anchor] + "\n".join(ports + cuts) + "\n" + text[anchor:]
 end = text.rindex("\nend")
-text = text[:end] + "\n" + "\n".join(connections) + text[end:]
+text = text[:end] + "\n" + "\n".join(connections + cut_connections) + text[end:]
 pathlib.Path(args.output).write_text(text)
 pathlib.Path(args.products).write_text(json.dumps(cells, indent=1) + "\n")
 families = {cell["family"] for cell in cells}
