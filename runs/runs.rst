@@ -90,6 +90,17 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - 
      - 
      - 
+   * - `surviving mutant, data path functions cut out <09-mutant-products.rst>`_
+     - 3ddb428
+     - the surviving mutant's outputs with the data path's multipliers and three more functions tied as functions:
+       equal over the first 44 cycles; the caught mutant not caught at any decided depth, so it does not count yet
+       (RTL and layout as release 1.0)
+     - as release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------

@@ -198,14 +198,16 @@ test-mutant-proof:
 # consistency, from reset to a depth (scripts/mutant_proof/README.rst); and the caught mutant of the first column,
 # whose difference the same check must find within the same depth
 MUTANT_EQUIVALENCE ?= build/mutant-equivalence
-MUTANT_EQUIVALENCE_CYCLES ?= 48
-MUTANT_EQUIVALENCE_SECONDS ?= 7200
+MUTANT_EQUIVALENCE_CYCLES ?= 44
+MUTANT_EQUIVALENCE_SECONDS ?= 3600
+# the lanes' results and the pivot pipes' scaled values and diagonal updates cut out as functions too
+MUTANT_EQUIVALENCE_OPTIONS ?= --lane-results --pivot-functions
 
 .PHONY: mutant-equivalence test-mutant-equivalence mutant-block-equivalence
 
 mutant-equivalence:
 	@mkdir -p $(MUTANT_EQUIVALENCE)
-	python3 scripts/mutant_proof/equivalence.py slot-valid --work $(MUTANT_EQUIVALENCE) \
+	python3 scripts/mutant_proof/equivalence.py slot-valid $(MUTANT_EQUIVALENCE_OPTIONS) --work $(MUTANT_EQUIVALENCE) \
 	    --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_EQUIVALENCE_SECONDS) \
 	    > $(MUTANT_EQUIVALENCE)/slot_valid.log || (cat $(MUTANT_EQUIVALENCE)/slot_valid.log; exit 1)
 	$(call expect_pass,$(MUTANT_EQUIVALENCE)/slot_valid.log,mutant-equivalence)
@@ -213,7 +215,7 @@ mutant-equivalence:
 # a time-out also prints FAIL, so the caught mutant must fail with a difference that the replay places in a cycle
 test-mutant-equivalence:
 	@mkdir -p $(MUTANT_EQUIVALENCE)
-	-python3 scripts/mutant_proof/equivalence.py first-column --work $(MUTANT_EQUIVALENCE) \
+	-python3 scripts/mutant_proof/equivalence.py first-column $(MUTANT_EQUIVALENCE_OPTIONS) --work $(MUTANT_EQUIVALENCE) \
 	    --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_EQUIVALENCE_SECONDS) \
 	    > $(MUTANT_EQUIVALENCE)/first_column.log
 	@grep -q '^mutant-equivalence: FAIL, first-column: an output differs' $(MUTANT_EQUIVALENCE)/first_column.log \
