@@ -27,6 +27,7 @@ With all functions cut out, the survivor's outputs equal the design's in every o
 the mutant. The caught mutant of the first column was not caught at any depth that the solver decided (36 cycles:
 equal; 40 to 52 cycles: no result within the budget), so the check has not been seen to find a real difference, and
 its pass does not count yet. Deeper miters of the survivor gave no result. The mutant stays a survivor.
+``make mutant-equivalence`` at commit 47dc025 repeated the survivor's 44-cycle pass in 9 minutes.
 
 What the model shows by structure
 ---------------------------------
