@@ -195,8 +195,8 @@ test-mutant-proof:
 	$(call expect_fail,$(MUTANT_PROOF)/first_column.log,mutant-proof)
 
 # the issue-pick mutant's outputs against the original's, with the data path and the multipliers' products tied by
-# consistency, from reset to a depth (scripts/mutant_proof/README.rst); and the caught mutant of the first column,
-# whose difference the same check must find within the same depth
+# consistency, from reset to a depth (scripts/mutant_proof/README.rst); and a mutant that leaves out the column entry
+# that the issue-pick mutant delays, whose difference the same check must find within the same depth
 MUTANT_EQUIVALENCE ?= build/mutant-equivalence
 MUTANT_EQUIVALENCE_CYCLES ?= 44
 MUTANT_EQUIVALENCE_SECONDS ?= 3600
@@ -212,15 +212,17 @@ mutant-equivalence:
 	    > $(MUTANT_EQUIVALENCE)/slot_valid.log || (cat $(MUTANT_EQUIVALENCE)/slot_valid.log; exit 1)
 	$(call expect_pass,$(MUTANT_EQUIVALENCE)/slot_valid.log,mutant-equivalence)
 
-# a time-out also prints FAIL, so the caught mutant must fail with a difference that the replay places in a cycle
+# a time-out also prints FAIL, so the bad mutant must fail with a difference that the replay places in a cycle
 test-mutant-equivalence:
 	@mkdir -p $(MUTANT_EQUIVALENCE)
-	-python3 scripts/mutant_proof/equivalence.py first-column $(MUTANT_EQUIVALENCE_OPTIONS) --work $(MUTANT_EQUIVALENCE) \
-	    --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_EQUIVALENCE_SECONDS) \
-	    > $(MUTANT_EQUIVALENCE)/first_column.log
-	@grep -q '^mutant-equivalence: FAIL, first-column: an output differs' $(MUTANT_EQUIVALENCE)/first_column.log \
-	    || (echo "mutant-equivalence: the caught mutant failed without a difference"; exit 1)
-	$(call expect_fail,$(MUTANT_EQUIVALENCE)/first_column.log,mutant-equivalence)
+	-python3 scripts/mutant_proof/equivalence.py first-column-pair-1 $(MUTANT_EQUIVALENCE_OPTIONS) \
+	    --work $(MUTANT_EQUIVALENCE) --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_EQUIVALENCE_SECONDS) \
+	    > $(MUTANT_EQUIVALENCE)/first_column_pair_1.log
+	@grep -q '^mutant-equivalence: FAIL, first-column-pair-1: an output differs' \
+	    $(MUTANT_EQUIVALENCE)/first_column_pair_1.log \
+	    || (cat $(MUTANT_EQUIVALENCE)/first_column_pair_1.log; \
+	        echo "mutant-equivalence: the bad mutant failed without a difference"; exit 1)
+	$(call expect_fail,$(MUTANT_EQUIVALENCE)/first_column_pair_1.log,mutant-equivalence)
 
 # the same mutant against the design as written by the sequential equivalence check of the whole block
 mutant-block-equivalence:

@@ -3,15 +3,16 @@
 
 The model is the loader, both lanes, the register file, the pivot unit and the sequencer, wired as in the block's
 top (core_model.py), with the rest of the block as free inputs and scan_en held low. The lanes' and the pivot unit's
-multipliers are cut out (free_products.py): each product is a free value that only has to agree with a product of the
-other copy that had the same operands (consistency.py). All steps start from reset:
+multipliers, and with the options three more pure functions of the data path, are cut out (free_products.py): each
+value is a free one tied only by the rules that a function keeps (consistency.py). All steps start from reset:
 1. first_action: on one copy with the mutant on and the products free, the first cycle ARM in which the mutated
    value can differ from the value as written. Before ARM the mutant acts as the design as written.
 2. equivalence: two copies of one netlist, the mutant off in the first and on from ARM in the second, the core reset
    asserted in the first cycle only. In cycle ARM the data registers of both take one shared free value each, which
    only adds behaviour.
 3. the miter unrolled to the depth and structurally hashed: if no output is left, none can depend on the mutant.
-4. a SAT solver on the unrolled miter: no output may differ in any cycle. A difference is decoded to its cycle.
+4. a SAT solver on the unrolled miter (Kissat with three settings side by side, or MiniSat inside ABC): no output
+   may differ in any cycle. A difference is replayed on the unrolled miter and placed in its first cycle.
 A step that does not finish within its budget fails the check.
 """
 import argparse
@@ -55,6 +56,9 @@ parser.add_argument("--seconds", type=int, required=True, help="budget of each s
 parser.add_argument("--window", type=int, default=2, help="cycles back in which a product is looked up")
 parser.add_argument("--lane-results", action="store_true",
                     help="cut each lane's result computation out too, as a function of its product stage")
+parser.add_argument("--solver", choices=("kissat", "minisat"), default="kissat",
+                    help="Kissat (three settings side by side) on a CNF that this script writes, or MiniSat inside "
+                         "ABC (dsat)")
 parser.add_argument("--pivot-functions", action="store_true",
                     help="cut each pivot pipe's scaled value and diagonal update out too, as functions of its registers")
 args = parser.parse_args()
@@ -231,6 +235,101 @@ def evaluate(aiger, values):
 
 
 # 4. a SAT solver on the unrolled miter
+def write_cnf(aiger, target):
+    """Tseitin clauses of a binary AIGER file without latches, its one output asserted. AIGER variable v is CNF
+    variable v, so the inputs are variables 1 to I; variable M + 1 stands for the constant and is held false."""
+    data = aiger.read_bytes()
+    header, rest = data.split(b"\n", 1)
+    m, i, l, o, a = (int(field) for field in header.split()[1:6])
+    if l != 0 or o != 1:
+        fail(f"{aiger.name}: {l} latches and {o} outputs, not none and one")
+    output_line, binary = rest.split(b"\n", 1)
+    constant = m + 1
+
+    def literal(value):
+        variable = value >> 1
+        if variable == 0:
+            variable = constant
+        return -variable if value & 1 else variable
+
+    position = 0
+
+    def number():
+        nonlocal position
+        result, shift = 0, 0
+        while True:
+            byte = binary[position]
+            position += 1
+            result |= (byte & 0x7F) << shift
+            if not byte & 0x80:
+                return result
+            shift += 7
+
+    clauses = [f"{-constant} 0", f"{literal(int(output_line))} 0"]
+    for k in range(a):
+        lhs = 2 * (i + 1 + k)
+        rhs0 = lhs - number()
+        rhs1 = rhs0 - number()
+        y, x0, x1 = lhs >> 1, literal(rhs0), literal(rhs1)
+        clauses += [f"{-y} {x0} 0", f"{-y} {x1} 0", f"{y} {-x0} {-x1} 0"]
+    target.write_text(f"p cnf {constant} {len(clauses)}\n" + "\n".join(clauses) + "\n")
+    return i
+
+
+if args.solver == "kissat":
+    inputs = write_cnf(work / "unrolled.aig", work / "unrolled.cnf")
+    # three runs side by side, with the solver's default settings, those tuned to find a difference and those tuned
+    # to rule it out; the first answer counts
+    runs = {}
+    for preset in ("default", "sat", "unsat"):
+        log = (work / f"equivalence.kissat_{preset}.log").open("w")
+        options = [] if preset == "default" else [f"--{preset}"]
+        try:
+            runs[preset] = subprocess.Popen(["kissat", "-q"] + options + [f"--time={args.seconds}", "unrolled.cnf"],
+                                            cwd=work, stdout=log, stderr=subprocess.STDOUT, text=True)
+        except FileNotFoundError:
+            fail("kissat is not installed")
+    answer, solving = None, time.time()
+    while answer is None and time.time() - solving < args.seconds + 120:
+        time.sleep(5)
+        for preset, process in runs.items():
+            if process.poll() in (10, 20):
+                answer = preset
+                break
+        if answer is None and all(process.poll() is not None for process in runs.values()):
+            break
+    for process in runs.values():
+        if process.poll() is None:
+            process.kill()
+        process.wait()
+    if answer is None:
+        codes = ", ".join(f"{preset} {process.returncode}" for preset, process in runs.items())
+        fail(f"undecided within {args.seconds} s (codes {codes}), see {work}/equivalence.kissat_*.log")
+    code = runs[answer].returncode
+    output = (work / f"equivalence.kissat_{answer}.log").read_text()
+    status = re.findall(r"^s (\S+)", output, re.MULTILINE)
+    minutes = (time.time() - started) / 60
+    if status == ["UNSATISFIABLE"] and code == 20:
+        print(f"mutant-equivalence: PASS, {args.mutant}: no output differs from the design as written in any of the "
+              f"first {args.depth} cycles ({minutes:.0f} min, Kissat)")
+        sys.exit(0)
+    if status == ["SATISFIABLE"] and code == 10:
+        model = set()
+        for line in output.splitlines():
+            if line.startswith("v "):
+                model.update(int(word) for word in line.split()[1:] if word != "0")
+        bits = [1 if k in model else 0 for k in range(1, inputs + 1)]
+        if any(k not in model and -k not in model for k in range(1, inputs + 1)):
+            fail("the solver's model leaves an input without a value")
+        (work / "difference.cex").write_text("".join(map(str, bits)) + "\n")
+        differs = [cycle for cycle, bit in enumerate(evaluate(work / "cycles.aig", bits)) if bit]
+        if not differs:
+            fail(f"the solver's difference does not replay on the unrolled miter, see {work / 'difference.cex'}")
+        fail(f"an output differs from the design as written in cycle {differs[0]} after reset ({minutes:.0f} min, "
+             f"Kissat), see {work / 'difference.cex'}")
+    fail(f"the solver's answer is not read (code {code}), see {work}/equivalence.kissat_{answer}.log")
+
+# MiniSat inside ABC
 proved = run(["yosys-abc", "-c", "read_aiger unrolled.aig; dsat -v; write_cex -n difference.cex"],
              "equivalence.abc.log", args.seconds)
 minutes = (time.time() - started) / 60

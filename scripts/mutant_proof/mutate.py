@@ -35,6 +35,15 @@ MUTANTS = {
         "                                                ^ (c == 0 && armed ? 28'd16 : 28'd0) : 28'd0);\n"
         "    if (c == 0) begin : g_differs\n      assign differs = first_step;\n    end\n",
     )],
+    # pair (0, 2) of context 0's first column inverted: the entry that the issue-pick mutant delays, left out
+    "first-column-pair-1": [(
+        "    assign todo[c]    = todo_q[c] | (first_step ? pairs_with(pivot[c], remain_q[c]) : 28'd0);\n",
+        "    assign todo[c]    = todo_q[c] | (first_step ? pairs_with(pivot[c], remain_q[c])\n"
+        "                                                ^ (c == 0 ? 28'd2 : 28'd0) : 28'd0);\n",
+        "    assign todo[c]    = todo_q[c] | (first_step ? pairs_with(pivot[c], remain_q[c])\n"
+        "                                                ^ (c == 0 && armed ? 28'd2 : 28'd0) : 28'd0);\n"
+        "    if (c == 0) begin : g_differs\n      assign differs = first_step;\n    end\n",
+    )],
 }
 HEADER = "module lmus_seq #(\n"
 CLOCK = "  input  logic                   clk,\n"
