@@ -101,6 +101,27 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - 
      - 
      - 
+   * - `surviving mutant, bounded proof <10-mutant-bounded-proof.rst>`_
+     - 7eb8b7a
+     - the surviving mutant's outputs equal over the first 44 cycles (48 in a longer run), and a bad mutant that leaves
+       out the entry it delays caught in cycle 42 of the same bound: the bounded proof counts (RTL and layout as
+       release 1.0)
+     - as release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `closing run <11-closing-run.rst>`_
+     - 7eb8b7a
+     - GDS and views from a clean checkout, ECO stage unchanged, whole sign-off: SIGNOFF PASS; every own check with the
+       mutant's bounded proof passed
+     - +56.5
+     - 0
+     - +8.5
+     - as release 1.0
+     - 0 (59 of 294 windows)
+     - 9,135 um2, 57.7%
 
 RTL freeze
 ----------
