@@ -82,7 +82,7 @@ the 15-core machine, each solver on one thread.
    * - survivor, 52
      - 4.77 M
      - Kissat, default settings, by hand, 3 h
-     - PENDING52
+     - no answer: stopped at its 3 h limit
    * - survivor, 56 / 60
      - 4.94 / 7.27 M
      - ``equivalence.py``, Kissat with default settings alone, 3 h each
