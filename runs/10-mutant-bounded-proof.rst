@@ -70,7 +70,8 @@ the 15-core machine, each solver on one thread.
      - 3.95 M
      - ``make test-mutant-equivalence``, three settings
      - an output differs in cycle 42 (21 min, whole run; the setting for satisfiable problems answered); 22 min in the
-       closing run. The default setting alone, by hand, gave no answer in 58 min.
+       closing run. A first version of the script's Kissat step, with the default setting alone, gave no answer in 58
+       min and was stopped.
    * - survivor, 48
      - 2.48 M
      - Kissat, default settings, by hand
@@ -85,17 +86,17 @@ the 15-core machine, each solver on one thread.
      - no answer: stopped at its 3 h limit
    * - survivor, 56 / 60
      - 4.94 / 7.27 M
-     - ``equivalence.py``, Kissat with default settings alone, 3 h each
+     - that first version of the script, default settings alone, 3 h each
      - no answer after 2 h 25 min each; stopped to free memory for the closing run (runs/11-closing-run.rst)
    * - sign-off's caught mutant 29, 48 / 52
      - 4.12 / 6.46 M
      - Kissat, default settings, by hand
      - no answer in 70 min; stopped to free the cores
 
-In the bad mutant's difference, read from the replay, the first output that differs is the pivot event's in cycle 42
-(and again in cycle 43): the first cycle in which the survivor's action, too, can reach an output. So the check sees a
-wrong or missing entry of the column that the survivor delays at the first cycle where it can matter, and at that
-depth it finds the survivor equal.
+The replay of the bad mutant's difference places it in cycle 42 (and again in cycle 43), the first cycle in which the
+survivor's action, too, can reach an output; which of the compared bits differ was not read out. So the check sees a
+missing entry of the column that the survivor delays at the first cycle where it can matter, and at that depth it
+finds the survivor equal.
 
 What this settles
 -----------------
