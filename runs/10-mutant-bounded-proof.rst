@@ -84,6 +84,10 @@ the 15-core machine, each solver on one thread.
      - 4.77 M
      - Kissat, default settings, by hand, 3 h
      - no answer: stopped at its 3 h limit
+   * - survivor, 52
+     - 4.77 M
+     - ``equivalence.py`` at 7eb8b7a, three settings, 2 h
+     - no answer: undecided within the budget (each setting stopped at its limit)
    * - survivor, 56 / 60
      - 4.94 / 7.27 M
      - that first version of the script, default settings alone, 3 h each
@@ -92,6 +96,13 @@ the 15-core machine, each solver on one thread.
      - 4.12 / 6.46 M
      - Kissat, default settings, by hand
      - no answer in 70 min; stopped to free the cores
+   * - sign-off's caught mutant 29, 52
+     - 6.46 M
+     - ``equivalence.py`` at 7eb8b7a, three settings, 2 h
+     - no answer: undecided within the budget
+
+So the bound stands at 48 cycles: at 52 no setting decided the survivor, nor found the difference of the sign-off's
+caught mutant 29, in two hours.
 
 The replay of the bad mutant's difference places it in cycle 42 (and again in cycle 43), the first cycle in which the
 survivor's action, too, can reach an output; which of the compared bits differ was not read out. So the check sees a
