@@ -52,6 +52,31 @@ runs/signoff.csv with the same values, so the file is unchanged:
    * - coverage, mutants
      - 99.4% lines, 97.9% branches; 29 of 30 and 20 of 20 caught (survivor 14, the lane-issue pick)
 
+Limiting paths
+--------------
+
+The setup and hold paths that runs/06-release-1.0.rst records are this run's limiting paths too, with the same slacks.
+Read from this run's sign-off timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of the sign-off
+folder), worst first, with the worst hold at SS and TT, which runs/06 does not name:
+
+.. code-block:: text
+
+   func  SS setup  +56.5 ps  u_pivot.g_pipe[0].scaled_value_q[20]  -> u_pivot.g_pipe[0].update_im_q[15]
+                   +59.8 ps  g_lane[0].u_lane.column_im_q[11]      -> g_lane[0].u_lane.quotient_q[3][8]
+                   +61.5 ps  g_lane[0].u_lane.column_im_q[11]      -> g_lane[0].u_lane.quotient_q[3][2]
+   func  TT setup +305.0 ps  u_core_reset.rst_q                    -> cmd_ready
+   func  FF setup +373.1 ps  u_core_reset.rst_q                    -> cmd_ready
+   shift SS setup   +4517 ps gram_valid                            -> u_ingest.word_q[1]
+   func and shift, hold:
+         SS +25.8 ps, TT +14.5 ps  u_seq.load_bank_q[1]            -> u_ingest.half_complete_q[5]
+         FF  +8.5 ps               axi_wdata[20]                   -> u_axil.wdata_q[20]
+                     +9.0 ps       u_pivot.g_pipe[0].update_diagonal_q[15] -> u_pivot.half_value_q[12]
+                     +9.2 ps       u_seq.g_entry[1].index_q[6]     -> u_seq.g_entry[0].index_q[6]
+
+What limits each path, its stages, the crossings and the port groups, and what would be tried next if the clock moved,
+are in the table of runs/06; the flow's reports of the final database that it quotes were not compared line by line
+with this run's, only the sign-off reports above.
+
 Own checks
 ----------
 
