@@ -224,6 +224,49 @@ test-mutant-equivalence:
 	        echo "mutant-equivalence: the bad mutant failed without a difference"; exit 1)
 	$(call expect_fail,$(MUTANT_EQUIVALENCE)/first_column_pair_1.log,mutant-equivalence)
 
+# the same comparison with the core reset free after the first cycle; the pivot event's fields are then compared only
+# while the event is valid, which the rate unit, their one reader, needs (rate-check below). It takes about two hours,
+# so make signoff does not run it; runs/12-mutant-core-reset.rst records its runs
+MUTANT_RESET_SECONDS ?= 9000
+
+.PHONY: mutant-equivalence-reset test-mutant-equivalence-reset rate-check test-rate-check
+
+mutant-equivalence-reset:
+	@mkdir -p $(MUTANT_EQUIVALENCE)/reset
+	python3 scripts/mutant_proof/equivalence.py slot-valid $(MUTANT_EQUIVALENCE_OPTIONS) --reset-free --qualified \
+	    --work $(MUTANT_EQUIVALENCE)/reset --depth $(MUTANT_EQUIVALENCE_CYCLES) --seconds $(MUTANT_RESET_SECONDS) \
+	    > $(MUTANT_EQUIVALENCE)/reset/slot_valid.log || (cat $(MUTANT_EQUIVALENCE)/reset/slot_valid.log; exit 1)
+	$(call expect_pass,$(MUTANT_EQUIVALENCE)/reset/slot_valid.log,mutant-equivalence)
+
+test-mutant-equivalence-reset:
+	@mkdir -p $(MUTANT_EQUIVALENCE)/reset
+	-python3 scripts/mutant_proof/equivalence.py first-column-pair-1 $(MUTANT_EQUIVALENCE_OPTIONS) --reset-free \
+	    --qualified --work $(MUTANT_EQUIVALENCE)/reset --depth $(MUTANT_EQUIVALENCE_CYCLES) \
+	    --seconds $(MUTANT_RESET_SECONDS) > $(MUTANT_EQUIVALENCE)/reset/first_column_pair_1.log
+	@grep -q '^mutant-equivalence: FAIL, first-column-pair-1: an output differs' \
+	    $(MUTANT_EQUIVALENCE)/reset/first_column_pair_1.log \
+	    || (cat $(MUTANT_EQUIVALENCE)/reset/first_column_pair_1.log; \
+	        echo "mutant-equivalence: the bad mutant failed without a difference"; exit 1)
+	$(call expect_fail,$(MUTANT_EQUIVALENCE)/reset/first_column_pair_1.log,mutant-equivalence)
+
+# the rate unit ignores the pivot event's fields in cycles without the event, without bound; and a rate unit that sets
+# its log stage's valid bit in reset, whose difference the check must find
+RATE_CHECK ?= build/rate-check
+
+rate-check:
+	@mkdir -p $(RATE_CHECK)
+	python3 scripts/mutant_proof/rate_check.py --work $(RATE_CHECK) --seconds 1800 > $(RATE_CHECK)/rate_check.log \
+	    || (cat $(RATE_CHECK)/rate_check.log; exit 1)
+	$(call expect_pass,$(RATE_CHECK)/rate_check.log,rate-check)
+
+test-rate-check:
+	@mkdir -p $(RATE_CHECK)
+	-python3 scripts/mutant_proof/rate_check.py --bad --work $(RATE_CHECK) --seconds 1800 \
+	    > $(RATE_CHECK)/rate_check_bad.log
+	@grep -q '^rate-check: FAIL, rate-check-bad: an output of the rate unit depends' $(RATE_CHECK)/rate_check_bad.log \
+	    || (cat $(RATE_CHECK)/rate_check_bad.log; echo "rate-check: the bad input failed without a difference"; exit 1)
+	$(call expect_fail,$(RATE_CHECK)/rate_check_bad.log,rate-check)
+
 # the same mutant against the design as written by the sequential equivalence check of the whole block
 mutant-block-equivalence:
 	@mkdir -p $(MUTANT_EQUIVALENCE)

@@ -16,8 +16,10 @@ The first copy has the mutant off. The second has it on from cycle ARM, the firs
 can differ; before ARM both copies are the same netlist with the same inputs, and the second copy's products are the
 first's by structure, since its first rule takes the first copy's product of the same multiplier in the same cycle.
 In cycle ARM both copies' data registers take one shared free value each (cut_value), which only adds behaviour.
-Every input is shared and free in every cycle; the core reset is asserted in the first cycle only; scan_en is held
-low. The outputs must be equal in every cycle.
+Every input is shared and free in every cycle; the core reset is asserted in the first cycle only (with
+--reset-free, in the first cycle and then whenever the free input core_rst_n is low); scan_en is held low. The outputs
+must be equal in every cycle; with --qualified VALID:LOW:WIDTH, the WIDTH outputs from bit LOW up only in cycles in
+which the original's output bit VALID is high.
 """
 import argparse
 import json
@@ -35,6 +37,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("products", help="JSON list from free_products.py")
 parser.add_argument("output")
 parser.add_argument("--window", type=int, required=True, help="cycles back in which a product is looked up")
+parser.add_argument("--reset-free", action="store_true", help="the core reset free after the first cycle")
+parser.add_argument("--qualified", action="append", default=[], metavar="VALID:LOW:WIDTH",
+                    help="outputs compared only while the original's output bit VALID is high")
 args = parser.parse_args()
 cells = json.loads(pathlib.Path(args.products).read_text())
 families = {}
@@ -45,6 +50,8 @@ lines = []
 out = lines.append
 
 ports = ["input clk"] + [f"input [{width - 1}:0] {name}" for name, width in INPUTS] + ["input [`DATA-1:0] cut_value"]
+if args.reset_free:
+    ports.append("input core_rst_n")
 for cell in cells:
     ports += [f"input [{cell['y'] - 1}:0] free_first{cell['index']}",
               f"input [{cell['y'] - 1}:0] free_second{cell['index']}"]
@@ -54,7 +61,7 @@ out(",\n".join("  " + port for port in ports))
 out(");")
 out("")
 out("  reg started = 1'b0;")
-out("  wire core_rst = !started;")
+out("  wire core_rst = !started || !core_rst_n;" if args.reset_free else "  wire core_rst = !started;")
 out("  always @(posedge clk)")
 out("    started <= 1'b1;")
 out("")
@@ -161,8 +168,21 @@ instance("u_original", "1'b0", "a", "observed_original")
 instance("u_mutant", "after", "b", "observed_mutant")
 out("")
 out("  // in every cycle, the reset cycle included")
-out("  always @*")
-out("    equal: assert (observed_original == observed_mutant);")
+ignored = []
+for number, field in enumerate(args.qualified):
+    valid, low, width = (int(value) for value in field.split(":"))
+    if low < 1 or width < 1:
+        raise SystemExit(f"consistency: --qualified {field}: a field starts above bit 0 and has a width")
+    out(f"  wire [`WIDTH-1:0] ignored{number} = observed_original[{valid}] ? {{`WIDTH{{1'b0}}}} :")
+    out(f"      {{{{(`WIDTH-{low + width}){{1'b0}}}}, {{{width}{{1'b1}}}}, {{{low}{{1'b0}}}}}};")
+    ignored.append(f"ignored{number}")
+if ignored:
+    out(f"  wire [`WIDTH-1:0] ignored = {' | '.join(ignored)};")
+    out("  always @*")
+    out("    equal: assert (((observed_original ^ observed_mutant) & ~ignored) == {`WIDTH{1'b0}});")
+else:
+    out("  always @*")
+    out("    equal: assert (observed_original == observed_mutant);")
 out("")
 out("endmodule")
 pathlib.Path(args.output).write_text("\n".join(lines) + "\n")

@@ -8,8 +8,10 @@ value is a free one tied only by the rules that a function keeps (consistency.py
 1. first_action: on one copy with the mutant on and the products free, the first cycle ARM in which the mutated
    value can differ from the value as written. Before ARM the mutant acts as the design as written.
 2. equivalence: two copies of one netlist, the mutant off in the first and on from ARM in the second, the core reset
-   asserted in the first cycle only. In cycle ARM the data registers of both take one shared free value each, which
-   only adds behaviour.
+   asserted in the first cycle only (with --reset-free, free after it, alike in both copies). In cycle ARM the data
+   registers of both take one shared free value each, which only adds behaviour. With --qualified the pivot event's
+   fields are compared only in cycles in which the original's pivot event is valid (rate_check.py shows that its one
+   reader ignores them otherwise).
 3. the miter unrolled to the depth and structurally hashed: if no output is left, none can depend on the mutant.
 4. a SAT solver on the unrolled miter (Kissat with three settings side by side, or MiniSat inside ABC): no output
    may differ in any cycle. A difference is replayed on the unrolled miter and placed in its first cycle.
@@ -36,6 +38,9 @@ DATA = [
     r"\\u_loader\.(data|s2)_q",
 ]
 
+# the pivot event's fields, which the rate unit loads only with the event's valid bit or the core reset
+QUALIFIED = ["piv_set", "piv_sub", "piv_step", "piv_pos", "piv_d", "piv_s2"]
+
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 SOURCES = [
@@ -61,6 +66,11 @@ parser.add_argument("--solver", choices=("kissat", "minisat"), default="kissat",
                          "ABC (dsat)")
 parser.add_argument("--pivot-functions", action="store_true",
                     help="cut each pivot pipe's scaled value and diagonal update out too, as functions of its registers")
+parser.add_argument("--reset-free", action="store_true",
+                    help="the core reset free after the first cycle, in both copies alike")
+parser.add_argument("--qualified", action="store_true",
+                    help="compare the pivot event's fields only in cycles with the original's pivot event valid, "
+                         "since the rate unit, which alone reads them, ignores them otherwise (rate_check.py)")
 args = parser.parse_args()
 started = time.time()
 
@@ -170,8 +180,17 @@ def cut_data(source, target):
 registers = cut_data(work / "core.il", work / "core_cut.il")
 if registers == 0:
     fail("no data register found in the core's netlist")
-run([sys.executable, str(HERE / "consistency.py"), "products.json", "equivalence.v", "--window", str(args.window)],
-    "consistency.log", 60)
+options = ["--reset-free"] if args.reset_free else []
+if args.qualified:
+    sys.path.insert(0, str(HERE))
+    import core_model  # noqa: E402
+    fields = core_model.offsets()
+    valid = fields["piv_valid"][0]
+    for name in QUALIFIED:
+        low, field_width = fields[name]
+        options += ["--qualified", f"{valid}:{low}:{field_width}"]
+run([sys.executable, str(HERE / "consistency.py"), "products.json", "equivalence.v", "--window", str(args.window)]
+    + options, "consistency.log", 60)
 text = (work / "equivalence.ys").read_text()
 text = text.replace("read_rtlil core.il", "read_rtlil core_cut.il")
 text = text.replace("read_verilog -formal equivalence.v",
