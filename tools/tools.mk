@@ -20,3 +20,5 @@ SIM_ELAB = $(SIM_TOOL) elab
 SIM_PARAMETER = -G
 # sequential equivalence of a mutant of the sequencer with the design as written
 MUTANT_EQUIV_RUN = bash tools/mutant_eqcheck.sh
+# the rate unit against itself with the pivot fields held at zero without their valid bit
+RATE_EQUIV_RUN = bash tools/rate_eqcheck.sh
