@@ -249,20 +249,25 @@ test-mutant-equivalence-reset:
 	        echo "mutant-equivalence: the bad mutant failed without a difference"; exit 1)
 	$(call expect_fail,$(MUTANT_EQUIVALENCE)/reset/first_column_pair_1.log,mutant-equivalence)
 
-# the rate unit ignores the pivot event's fields in cycles without the event, without bound; and a rate unit that sets
-# its log stage's valid bit in reset, whose difference the check must find
-RATE_CHECK ?= build/rate-check
+# the rate unit ignores the pivot event's fields in cycles without the event, after any reset and without bound; and a
+# rate unit that sets its log stage's valid bit in reset, which the check must find not equivalent
+RATE_CHECK ?= $(BUILD)/rate-check
+RATE_FILES := rtl/lmus_tables_pkg.sv rtl/lmus_clock_gate.sv rtl/lmus_sram_256x32.sv rtl/lmus_rate.sv
+RATE_CHECK_ENV = DESIGN_SETUP=$(DESIGN_SETUP) MASKED=scripts/mutant_proof/rate_masked.sv WORK=$(RATE_CHECK) \
+    THREADS=$(THREADS)
 
 rate-check:
 	@mkdir -p $(RATE_CHECK)
-	python3 scripts/mutant_proof/rate_check.py --work $(RATE_CHECK) --seconds 1800 > $(RATE_CHECK)/rate_check.log \
+	$(RATE_CHECK_ENV) RATE_FILES="$(RATE_FILES)" $(RATE_EQUIV_RUN) > $(RATE_CHECK)/rate_check.log 2>&1 \
 	    || (cat $(RATE_CHECK)/rate_check.log; exit 1)
 	$(call expect_pass,$(RATE_CHECK)/rate_check.log,rate-check)
 
+# only "not equivalent" counts: a check that gives no answer fails this test too
 test-rate-check:
-	@mkdir -p $(RATE_CHECK)
-	-python3 scripts/mutant_proof/rate_check.py --bad --work $(RATE_CHECK) --seconds 1800 \
-	    > $(RATE_CHECK)/rate_check_bad.log
+	@mkdir -p $(RATE_CHECK)/bad_rtl
+	python3 scripts/mutant_proof/rate_bad.py rtl/lmus_rate.sv $(RATE_CHECK)/bad_rtl/lmus_rate.sv
+	-$(RATE_CHECK_ENV) NAME=rate-check-bad RATE_FILES="$(filter-out rtl/lmus_rate.sv,$(RATE_FILES)) \
+	    $(RATE_CHECK)/bad_rtl/lmus_rate.sv" $(RATE_EQUIV_RUN) > $(RATE_CHECK)/rate_check_bad.log 2>&1
 	@grep -q '^rate-check: FAIL, rate-check-bad: an output of the rate unit depends' $(RATE_CHECK)/rate_check_bad.log \
 	    || (cat $(RATE_CHECK)/rate_check_bad.log; echo "rate-check: the bad input failed without a difference"; exit 1)
 	$(call expect_fail,$(RATE_CHECK)/rate_check_bad.log,rate-check)

@@ -1,0 +1,51 @@
+// The rate unit with the pivot event's fields held at zero while the event's valid bit is low. make rate-check proves the
+// rate unit equivalent to it, so that no pivot field without its valid bit can reach the rate unit's outputs.
+module rate_masked (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+  input  logic        grp_valid,
+  input  logic        grp_set,
+  input  logic [15:0] grp_slot,
+  input  logic [7:0]  grp_tag,
+  input  logic [3:0]  grp_nfield,
+  input  logic [3:0]  grp_n,
+  input  logic [63:0] grp_ids,
+  input  logic        grp_malformed,
+  input  logic        grp_old,
+  input  logic        piv_valid,
+  input  logic        piv_set,
+  input  logic [2:0]  piv_sub,
+  input  logic [2:0]  piv_step,
+  input  logic [2:0]  piv_pos,
+  input  logic [17:0] piv_d,
+  input  logic [17:0] piv_s2,
+  input  logic        end_valid,
+  input  logic        end_set,
+  input  logic        end_missing,
+  output logic [1:0]  set_busy,
+  input  logic        tp_req,
+  input  logic        tp_we,
+  input  logic [7:0]  tp_addr,
+  input  logic [31:0] tp_wdata,
+  output logic        tp_gnt,
+  output logic [31:0] tp_rdata,
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [63:0] res_data,
+  output logic        res_last,
+  output logic        ev_result
+);
+  lmus_rate u_rate (
+    .clk (clk), .core_rst (core_rst), .scan_en (scan_en),
+    .grp_valid (grp_valid), .grp_set (grp_set), .grp_slot (grp_slot), .grp_tag (grp_tag), .grp_nfield (grp_nfield),
+    .grp_n (grp_n), .grp_ids (grp_ids), .grp_malformed (grp_malformed), .grp_old (grp_old),
+    .piv_valid (piv_valid), .piv_set (piv_valid & piv_set), .piv_sub (piv_valid ? piv_sub : 3'd0),
+    .piv_step (piv_valid ? piv_step : 3'd0), .piv_pos (piv_valid ? piv_pos : 3'd0),
+    .piv_d (piv_valid ? piv_d : 18'd0), .piv_s2 (piv_valid ? piv_s2 : 18'd0),
+    .end_valid (end_valid), .end_set (end_set), .end_missing (end_missing), .set_busy (set_busy),
+    .tp_req (tp_req), .tp_we (tp_we), .tp_addr (tp_addr), .tp_wdata (tp_wdata), .tp_gnt (tp_gnt),
+    .tp_rdata (tp_rdata), .res_valid (res_valid), .res_ready (res_ready), .res_data (res_data),
+    .res_last (res_last), .ev_result (ev_result)
+  );
+endmodule
