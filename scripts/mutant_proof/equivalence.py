@@ -10,7 +10,7 @@ value is a free one tied only by the rules that a function keeps (consistency.py
 2. equivalence: two copies of one netlist, the mutant off in the first and on from ARM in the second, the core reset
    asserted in the first cycle only (with --reset-free, free after it, alike in both copies). In cycle ARM the data
    registers of both take one shared free value each, which only adds behaviour. With --qualified the pivot event's
-   fields are compared only in cycles in which the original's pivot event is valid (rate_check.py shows that its one
+   fields are compared only in cycles in which the original's pivot event is valid (make rate-check shows that its one
    reader ignores them otherwise).
 3. the miter unrolled to the depth and structurally hashed: if no output is left, none can depend on the mutant.
 4. a SAT solver on the unrolled miter (Kissat with three settings side by side, or MiniSat inside ABC): no output
@@ -70,7 +70,7 @@ parser.add_argument("--reset-free", action="store_true",
                     help="the core reset free after the first cycle, in both copies alike")
 parser.add_argument("--qualified", action="store_true",
                     help="compare the pivot event's fields only in cycles with the original's pivot event valid, "
-                         "since the rate unit, which alone reads them, ignores them otherwise (rate_check.py)")
+                         "since the rate unit, which alone reads them, ignores them otherwise (make rate-check)")
 args = parser.parse_args()
 started = time.time()
 
