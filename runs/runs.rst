@@ -122,6 +122,17 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - as release 1.0
      - 0 (59 of 294 windows)
      - 9,135 um2, 57.7%
+   * - `mutant, core reset free <12-mutant-core-reset.rst>`_
+     - 39f2592
+     - the surviving mutant's outputs equal over the first 44 cycles with the core reset free after the first, the pivot
+       fields compared while valid; the rate unit proved without bound to ignore them otherwise (RTL and layout as
+       release 1.0)
+     - as release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------
