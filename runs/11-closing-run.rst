@@ -1,5 +1,5 @@
 Closing run with the mutant's bounded proof among the own checks
-===============================================================
+================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran in a fresh clone of commit 7eb8b7a, with the folder of locked
 limits beside the clone and an empty build folder. It rebuilt every stage from synthesis through routing, the ECO stage

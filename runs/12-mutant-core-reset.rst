@@ -20,7 +20,7 @@ Changes (commits 8932e0b, 6432f11 and 39f2592)
   them to the sequencer, which drives them, and to ``lmus_rate`` only), lets no pivot field that arrives without
   ``piv_valid`` reach an output. The equivalence tool proves the rate unit's synthesized netlist equivalent, after a
   reset and with free registers, to its RTL and to ``rate_masked.sv`` (the unit with the pivot fields held at zero
-  while ``piv_valid`` is low), with the core reset free after the first reset (``tools/rate_eqcheck.sh``). At 8932e0b
+  while ``piv_valid`` is low), with the core reset free after the first reset (its script in ``tools/``). At 8932e0b
   the same property was first checked on ABC instead (``rate_check.py``, removed at 39f2592): two copies of the unit
   and one induction step with an invariant written from the register names (9,340 register pairs, 141 of them equal
   only while their pipeline stage is valid), decided by ABC's ``iprove`` in 1 to 2 s; it proved the property and
@@ -58,7 +58,7 @@ the bad mutant).
      - 150 min
    * - rate unit (``make rate-check``, at 39f2592)
      - PASS without bound: the netlist equivalent after reset to the RTL and to ``rate_masked.sv``, both proofs
-       accepted by the tool's checker (``tools/logs/rate_eqcheck.txt``)
+       accepted by the tool's checker (log excerpt in ``tools/logs``)
      - 8 min on 8 threads
    * - rate unit with the log stage's valid bit set in reset (``make test-rate-check``)
      - FAIL as it must: not equivalent to the same unit behind ``rate_masked.sv``
