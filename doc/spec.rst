@@ -196,10 +196,10 @@ Units
      - AXI4-Lite slave, ``ID``, the bridge to the core domain, ``STATUS`` and ``RESULTS``
    * - ``lmus_sram_256x64``
      - ``g_bank[b].u_bank``
-     - wrapper of one ``fakeram_256x64`` Gram bank
+     - wrapper of one ``fakeram_256x64`` Gram bank and the clock gate of its clock
    * - ``lmus_sram_256x32``
      - ``u_rate.u_table``
-     - wrapper of the ``fakeram7_256x32`` throughput table
+     - wrapper of the ``fakeram7_256x32`` throughput table and the clock gate of its clock
    * - ``lmus_clock_gate``
      -
      - wrapper of an ``ICGx1_ASAP7_75t_R`` clock gate
@@ -253,6 +253,40 @@ The register file holds 2,304 bits rather than 2,592, since a diagonal entry sto
 would add about 3,000 cells and no throughput that the target asks for, so ``LANES`` is 2. Placement adds the taps, the
 port buffers, the clock tree and about 3,700 hold buffers, most of them on scan-chain hops, for about 58,800 placed cells
 and 9,135 um2 of cell area (runs/03-second-layout.rst).
+
+Power
+~~~~~
+
+Power is judged by the sign-off at the workload, the bench's ``workload`` run between its ``power_from_ns`` and
+``power_to_ns`` figures, with the memories' locked powers (2.5 mW per bank and 1.5 mW for the table) added to what
+their Liberty views give. Release 1.0 drew 49.1 mW there: 42.0 mW in the macros, of which 21.5 mW are the locked powers
+and 20.6 mW come from the views, and 7.07 mW outside them. Each memory's view charges its clock pin on every rising
+and every falling edge of its clock, whether ``ce_in`` is high or not, about 2.3 mW a memory, while the workload
+accesses each bank in 5.3% of its cycles and the table in 2.3% (``make memory-gating``). From release 1.1 on, each
+memory is therefore clocked through a clock gate of its own, open only in the cycles that read or write it (Clocks,
+resets and test). At 5.3% the nine views should draw about 1 mW, for about 30 mW in all.
+
+The power and size targets of release 1.1 are goals of the sign-off configuration. Every other target of release 1.0
+stays at its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, at the workload
+     - release 1.1 limit
+     - release 1.0
+   * - total power (``power_mw``)
+     - at most 34 mW
+     - 49.1 mW
+   * - power outside the macros (``power_mw - macro_power_mw``)
+     - at most 7.07 mW
+     - 7.07 mW
+   * - placed cells (``placed_cells``)
+     - at most 55,500
+     - 58,782
+   * - setup slack, ``func`` at SS (``setup_slack_func_SS_ns``)
+     - at least +40 ps
+     - +56.5 ps
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -387,7 +421,12 @@ gated register takes its reset. The readies and valids of a domain's ports are g
 not through a register. The constraints bound each reset pin by ``set_max_delay`` to its synchronizer.
 
 Every register is a scan flop, and every register group with a common enable is clock-gated through
-``lmus_clock_gate``, whose test enable is ``scan_en``. Synthesis maps the flops to ``DFFHQN``, and the flow swaps them to
+``lmus_clock_gate``, whose test enable is ``scan_en``. Each memory has a gate of its own in its wrapper, enabled by the
+memory's ``ce``. The gate's latch is open while the clock is low, so ``ce`` is taken in the same cycle as the address
+and the macro sees a rising edge only when it would act on it. The memory model acts only on an edge with ``ce_in``
+high and holds ``rd_out`` otherwise, so the gate changes no read data. ``make memory-gating`` runs every bench run with
+each memory beside a twin on the free-running clock and requires equal read data in every cycle and a gated edge in
+exactly the access cycles; a gate that opens a cycle late fails it. Synthesis maps the flops to ``DFFHQN``, and the flow swaps them to
 ``SDFH`` after the floorplan and stitches 16 chains by location after a first global placement: chains 0 to 14 on
 ``clk_core`` and chain 15 on ``clk_cfg``, so no chain crosses a domain and no lockup latch is needed. ``SDFH`` has only an
 inverted output, so every chain inverts. No chain ends on a synchronizer's first stage.

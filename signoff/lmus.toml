@@ -23,6 +23,24 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
+# release 1.1 targets at the workload, from the specification's power and size targets
+[[goal]]
+figure = "power_mw"
+max = 34.0
+
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 7.07
+
+[[goal]]
+figure = "placed_cells"
+max = 55500
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
 # memories, simulated with whole-word models
 [[macro]]
 name = "fakeram_256x64"
