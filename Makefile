@@ -132,7 +132,7 @@ views: hand-off-views final
 	@ls $(VIEWS)
 
 # every stage from a clean checkout, then the whole sign-off and the own checks
-OWN_CHECKS ?= checks test-checks integration-trial test-integration-trial mutant-proof test-mutant-proof \
+OWN_CHECKS ?= checks test-checks test-clock-tree-memories integration-trial test-integration-trial mutant-proof test-mutant-proof \
     mutant-equivalence test-mutant-equivalence
 SIGNOFF_FLAGS ?=
 signoff: views

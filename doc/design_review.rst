@@ -4,7 +4,8 @@ Design review
 The plan of the block was reviewed before design work, by reviewers who had only the requirements and the plan, and a
 second time by reading the plan against the requirements. Each finding below came with a failing case. The
 specification carries every fix. The last column names the test or run that covers the finding. Every one of them
-passed in the release 1.0 build (runs/06-release-1.0.rst) and, where continuous integration runs it, passes there.
+passed in the release 1.0 build (runs/06-release-1.0.rst) and, where continuous integration runs it, passes there. The
+findings of the review of release 1.0 are answered in release 1.1.
 
 First review
 ------------
@@ -156,3 +157,48 @@ Second review
      - moderate
      - Every command, errors included, returns one result in command order, carrying the command's tag and slot.
      - bench run ``errors`` (long group, malformed command, short group)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read against its own sign-off power report and layout for power and area that the block spends
+without need. Each finding came with the figures that show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The memories' clock pins toggle in every cycle, and each memory's view charges them whatever ``ce_in`` is:
+       about 20 mW of the 49 mW at the workload, for memories accessed in about one cycle in twenty.
+     - serious
+     - Each memory is clocked through a clock gate of its own, open only in its access cycles, with ``scan_en`` as
+       its test enable. The tree builder sees the gates as the memories' sinks, and each gate sits beside its memory on
+       the parent net of the nearest leaf buffer.
+     - ``make memory-gating`` (every bench run, read data equal to an ungated twin in every cycle) and its late-gate
+       case; the bench on RTL and netlists in the sign-off; ``make clock-tree-final`` (the memories' clock pins
+       against the insertion and skew limits) and its late-memory case; sign-off power
+   * - R3-2
+     - About 3,650 hold buffers at the clock-tree stage, mostly on scan hops, from a hold margin of 10 ps over the
+       uncertainty on every hop between flops on different leaves of the tree.
+     - moderate
+     - The chains are stitched again after the clock tree, leaf by leaf, and each stage's hold margin follows what
+       was measured between its parasitic estimate and the extraction.
+     - ``make scan-shift``; the flow's floorplan check of the chains; sign-off hold in both modes; the run records of
+       release 1.1
+   * - R3-3
+     - The clock tree and registers, 4.2 mW together, had no clock-gating coverage figure on record.
+     - minor
+     - ``make clock-gating`` reports the share of flops behind a gate and each gate's enable duty at the workload.
+     - ``make clock-gating`` and its bad input; the run records of release 1.1
+   * - R3-4
+     - The surviving mutant of release 1.0 stands on its bounded proofs only.
+     - minor
+     - No change. The mutant stays listed with the proofs of release 1.0, which ``make signoff`` runs again on the
+       changed RTL.
+     - ``make mutant-proof`` and ``make mutant-equivalence`` with their bad mutants

@@ -116,12 +116,13 @@ module lmus #(
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     lmus_sram_256x64 u_bank (
-      .clk   (clk_core),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[8*b +: 8]),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata[64*b +: 64])
+      .clk     (clk_core),
+      .scan_en (scan_en),
+      .ce      (bank_ce[b]),
+      .we      (bank_we[b]),
+      .addr    (bank_addr[8*b +: 8]),
+      .wdata   (bank_wdata),
+      .rdata   (bank_rdata[64*b +: 64])
     );
   end
 

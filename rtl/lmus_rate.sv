@@ -431,12 +431,13 @@ module lmus_rate (
   assign tp_rdata   = table_rdata;
 
   lmus_sram_256x32 u_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (tp_wdata),
-    .rdata (table_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (table_ce),
+    .we      (table_we),
+    .addr    (table_addr),
+    .wdata   (tp_wdata),
+    .rdata   (table_rdata)
   );
 
   logic        product_valid_q;

@@ -1,5 +1,6 @@
 module lmus_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,8 +8,18 @@ module lmus_sram_256x32 (
   output logic [31:0] rdata
 );
 
-  fakeram7_256x32 u_macro (
+  // the macro's view charges its clock pin on every edge, so the clock runs only in access cycles
+  logic gated_clk;
+
+  lmus_clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

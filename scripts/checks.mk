@@ -24,10 +24,10 @@ SLICE_LIMIT_UM := 1.0
 
 .PHONY: checks test-checks reset-xcheck reset-xcheck-netlist test-reset-xcheck step-length test-step-length \
         slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-final clock-tree-trial test-clock-tree \
-        scan-shift test-scan-shift lanes-range pin-table test-pin-table
+        scan-shift test-scan-shift lanes-range pin-table test-pin-table test-clock-tree-memories memory-gating test-memory-gating
 
-checks: reset-xcheck reset-xcheck-netlist step-length lanes-range slvt-share slice-check scan-shift clock-tree clock-tree-final
-test-checks: test-reset-xcheck test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree \
+checks: reset-xcheck reset-xcheck-netlist memory-gating step-length lanes-range slvt-share slice-check scan-shift clock-tree clock-tree-final
+test-checks: test-reset-xcheck test-memory-gating test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree \
              test-pin-table
 
 $(CELL_MODELS) &: scripts/cell_models.tcl
@@ -127,14 +127,14 @@ test-slice-check:
 	$(call expect_fail,$(CHECKS)/slice_check_bad.log,slice-check)
 
 # clock tree insertion, skew and the latency of the two clocks at the bridge, one corner a session
-CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*'
+CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*' MEMORY_COUNT=9
 
 clock-tree:
 	@mkdir -p $(CHECKS)
 	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) WORK_DIR=$(CHECKS) CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
-	    > $(CHECKS)/clock_tree_slow.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_slow.log
+	    > $(CHECKS)/clock_tree_slow.log 2>&1; grep '^clock-tree\|^clk_core\|^memories\|^bridge' $(CHECKS)/clock_tree_slow.log
 	$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) WORK_DIR=$(CHECKS) CORNER=fast $(PNR_RUN) scripts/clock_tree.tcl \
-	    > $(CHECKS)/clock_tree_fast.log 2>&1; grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_fast.log
+	    > $(CHECKS)/clock_tree_fast.log 2>&1; grep '^clock-tree\|^clk_core\|^memories\|^bridge' $(CHECKS)/clock_tree_fast.log
 	@grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_slow.log && grep -q '^clock-tree: PASS' $(CHECKS)/clock_tree_fast.log \
 	    || (echo "clock-tree: FAIL, see $(CHECKS)/clock_tree_slow.log and $(CHECKS)/clock_tree_fast.log"; exit 1)
 
@@ -152,11 +152,47 @@ test-clock-tree:
 	@mkdir -p $(CHECKS)
 	DESIGN_SETUP=$(DESIGN_SETUP) OUT_DB=$(CHECKS)/clock_skewed.odb $(PNR_RUN) tests/cases/clock_skewed/place.tcl \
 	    > $(CHECKS)/clock_skewed_place.log 2>&1 || (tail -20 $(CHECKS)/clock_skewed_place.log; exit 1)
-	-$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CHECKS)/clock_skewed.odb WORK_DIR=$(CHECKS) CORNER=slow $(PNR_RUN) scripts/clock_tree.tcl \
-	    > $(CHECKS)/clock_tree_bad.log 2>&1
-	@grep '^clock-tree\|^clk_core\|^bridge' $(CHECKS)/clock_tree_bad.log
-	@grep -q '^clock-tree: FAIL, 1 of 2 limits' $(CHECKS)/clock_tree_bad.log || (echo "clock-tree: the bad input was not caught"; exit 1)
+	-$(CLOCK_TREE_ENV) MEMORY_COUNT=0 CLOCK_TREE_DB=$(CHECKS)/clock_skewed.odb WORK_DIR=$(CHECKS) CORNER=slow \
+	    $(PNR_RUN) scripts/clock_tree.tcl > $(CHECKS)/clock_tree_bad.log 2>&1
+	@grep '^clock-tree\|^clk_core\|^memories\|^bridge' $(CHECKS)/clock_tree_bad.log
+	@grep -q '^clock-tree: FAIL, 1 of 3 limits' $(CHECKS)/clock_tree_bad.log || (echo "clock-tree: the bad input was not caught"; exit 1)
 	@echo "clock-tree: the bad input was caught"
+
+# a memory clocked twelve buffers late must miss the memories' limit alone, on the flow's clock-tree database
+test-clock-tree-memories:
+	@mkdir -p $(CHECKS)
+	DESIGN_SETUP=$(DESIGN_SETUP) CLOCK_TREE_DB=$(CLOCK_TREE_DB) OUT_DB=$(CHECKS)/memory_clock_late.odb \
+	    $(PNR_RUN) tests/cases/memory_clock_late/delay.tcl > $(CHECKS)/memory_clock_late.log 2>&1 \
+	    || (tail -20 $(CHECKS)/memory_clock_late.log; exit 1)
+	-$(CLOCK_TREE_ENV) CLOCK_TREE_DB=$(CHECKS)/memory_clock_late.odb WORK_DIR=$(CHECKS) CORNER=slow $(PNR_RUN) \
+	    scripts/clock_tree.tcl > $(CHECKS)/clock_tree_memory_bad.log 2>&1
+	@grep '^clock-tree\|^clk_core\|^memories\|^bridge' $(CHECKS)/clock_tree_memory_bad.log
+	@grep -q '^memories at slow: .* MISS$$' $(CHECKS)/clock_tree_memory_bad.log \
+	    && grep -q '^clock-tree: FAIL, 1 of 3 limits' $(CHECKS)/clock_tree_memory_bad.log \
+	    || (echo "clock-tree: the late memory was not caught"; exit 1)
+	@echo "clock-tree: the late memory was caught"
+
+# every bench run with each memory beside a twin on the free-running clock, for the memories' clock gates
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+MEMORY_GATING = $(CHECKS)/memory_gating
+
+memory-gating:
+	@mkdir -p $(MEMORY_GATING)/good
+	@for run in $(BENCH_RUNS); do \
+	    $(SIM_RUN) $(RTL_SIM_FILES) tb/lmus_tb.sv scripts/memory_gating.sv $(SIM_TOP) lmus_tb +test=$$run +period_ns=1.25 \
+	        > $(MEMORY_GATING)/good/$$run.log 2>&1; \
+	done
+	python3 scripts/memory_gating.py $(foreach run,$(BENCH_RUNS),$(MEMORY_GATING)/good/$(run).log) > $(MEMORY_GATING)/good.log
+	$(call expect_pass,$(MEMORY_GATING)/good.log,memory-gating)
+
+# the gate opened a cycle late must fail
+test-memory-gating:
+	@mkdir -p $(MEMORY_GATING)/late
+	-$(SIM_RUN) $(filter-out rtl/lmus_sram_256x64.sv,$(RTL_SIM_FILES)) tests/cases/memory_gate_late/lmus_sram_256x64.sv \
+	    tb/lmus_tb.sv scripts/memory_gating.sv $(SIM_TOP) lmus_tb +test=workload +period_ns=1.25 \
+	    > $(MEMORY_GATING)/late/workload.log 2>&1
+	-python3 scripts/memory_gating.py $(MEMORY_GATING)/late/workload.log > $(MEMORY_GATING)/late.log
+	$(call expect_fail,$(MEMORY_GATING)/late.log,memory-gating)
 
 # scan chains traced in the stitched netlist, then shifted through
 scan-shift: $(CELL_MODELS)

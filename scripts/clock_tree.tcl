@@ -5,6 +5,7 @@ set corner $::env(CORNER)
 set insertion_limit $::env(INSERTION_LIMIT_PS)
 set skew_limit $::env(SKEW_LIMIT_PS)
 set bridge_pattern $::env(BRIDGE_PATTERN)
+set memory_count $::env(MEMORY_COUNT)
 
 proc fail {message} {
     puts "clock-tree: FAIL, $message"
@@ -94,6 +95,31 @@ if {$skew > $skew_limit} { incr misses }
 puts [format "clk_core skew at %s: %.1f ps, from %.1f ps at %s, limit %s ps, %s" $corner $skew $earliest \
     $earliest_pin $skew_limit $skew_verdict]
 
+# memories behind their clock gates, held to the same limits together with the registers
+set memories {}
+foreach pin [all_registers -edge_triggered -clock clk_core -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { fail "no arrival at [get_full_name $pin]" }
+    lappend memories [list [get_full_name $pin] $arrival]
+}
+if {[llength $memories] != $memory_count} { fail "[llength $memories] memory clock pins on clk_core, not $memory_count" }
+if {$memory_count} {
+    set memories [lsort -real -index 1 $memories]
+    lassign [lindex $memories 0] memory_early_pin memory_early
+    lassign [lindex $memories end] memory_late_pin memory_late
+    set span_low [expr {min($earliest, $memory_early)}]
+    set span_high [expr {max($latest, $memory_late)}]
+    set memory_skew [expr {$span_high - $span_low}]
+    set memory_verdict [expr {$span_high > $insertion_limit || $memory_skew > $skew_limit ? "MISS" : "ok"}]
+    if {$memory_verdict ne "ok"} { incr misses }
+    puts [format "memories at %s: %d clock pins from %.1f ps at %s to %.1f ps at %s, skew with the registers %.1f ps, %s" \
+        $corner [llength $memories] $memory_early $memory_early_pin $memory_late $memory_late_pin $memory_skew \
+        $memory_verdict]
+} else {
+    puts "memories at $corner: none in this database, as expected"
+}
+
 # bridge registers of both domains, reported only
 set bridge {}
 foreach clock {clk_cfg clk_core} {
@@ -110,7 +136,7 @@ puts [format "bridge at %s: clk_cfg mean %.1f ps over %d registers, clk_core mea
     $corner $cfg_mean $cfg_count $core_mean $core_count [expr {$cfg_mean - $core_mean}]]
 
 if {$misses} {
-    puts "clock-tree: FAIL, $misses of 2 limits missed at the $corner corner"
+    puts "clock-tree: FAIL, $misses of 3 limits missed at the $corner corner"
     exit 1
 }
 puts "clock-tree: PASS at the $corner corner"

@@ -8,17 +8,33 @@ proc macro_clock_pins {} {
     return $pins
 }
 
-# the tree builder gives the memories a tree of their own, clocked well ahead of the registers, so they leave before
-# the build and join the register tree after it
+# each memory is clocked through a clock gate of its own, the gate's clock pin being the memory's sink on the tree
+proc macro_clock_gates {} {
+    set gates {}
+    foreach iterm [macro_clock_pins] {
+        set driver [[$iterm getNet] getFirstOutput]
+        set inst [$driver getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            error "clock: [[$iterm getInst] getName]/clk is driven by [$inst getName], not by a clock gate"
+        }
+        lappend gates [list $inst $iterm]
+    }
+    return $gates
+}
+
+# the tree builder gives the memories' gates a tree of their own, clocked well ahead of the registers, so they leave
+# before the build and join the register tree after it
 proc detach_macro_clocks {} {
     set detached {}
-    foreach iterm [macro_clock_pins] {
-        set net [$iterm getNet]
+    foreach item [macro_clock_gates] {
+        lassign $item gate iterm
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
         if {$net eq "NULL"} continue
-        lappend detached [list $iterm [$net getName]]
-        $iterm disconnect
+        lappend detached [list $clock_pin $iterm]
+        $clock_pin disconnect
     }
-    puts "clock: [llength $detached] memory clock pins taken off the tree"
+    puts "clock: [llength $detached] memory clock gates taken off the tree"
     return $detached
 }
 
@@ -44,8 +60,9 @@ proc ungated_clock_nets {port} {
     return $reached
 }
 
-# each memory gets a buffer of its own beside its pin, a twin of the nearest ungated leaf buffer on the same parent
-# net, so it is clocked with the registers around it; hung on a leaf net, a far memory slowed that leaf's registers
+# each memory's gate goes beside the memory's clock pin and hangs on the parent net of the nearest ungated leaf
+# buffer, in that buffer's place, so the memory is clocked with the registers around it; hung on a leaf net, a far
+# memory slowed that leaf's registers
 proc attach_macro_clocks {detached port} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -62,9 +79,8 @@ proc attach_macro_clocks {detached port} {
         lappend leaves [list $x $y [$driver getInst]]
     }
     if {![llength $leaves]} { error "clock: no ungated leaf buffer on $port" }
-    set index 0
     foreach item $detached {
-        lassign $item iterm old_name
+        lassign $item clock_pin iterm
         lassign [$iterm getAvgXY] found px py
         set best ""
         set best_distance 0
@@ -78,17 +94,14 @@ proc attach_macro_clocks {detached port} {
         }
         set macro [[$iterm getInst] getBBox]
         set outside [expr {$px - [$macro xMin] < [$macro xMax] - $px ? -3 : 3}]
-        set twin [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
-        set net [odb::dbNet_create $block clknet_macro_$index]
-        $net setSigType CLOCK
-        [$twin findITerm A] connect [[$best findITerm A] getNet]
-        [$twin findITerm Y] connect $net
-        $iterm connect $net
-        $twin setLocation [expr {$px + $outside * $dbu}] $py
-        $twin setPlacementStatus PLACED
-        puts [format "clock: %s/clk on its own %s, beside %s %.1f um away" [[$iterm getInst] getName] \
-            [[$best getMaster] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-        incr index
+        set gate [$clock_pin getInst]
+        $gate swapMaster [[ord::get_db] findMaster $::memory_clock_gate]
+        [$iterm getNet] setSigType CLOCK
+        $clock_pin connect [[$best findITerm A] getNet]
+        $gate setLocation [expr {$px + $outside * $dbu}] $py
+        $gate setPlacementStatus PLACED
+        puts [format "clock: %s/clk through %s, on the parent net of %s %.1f um away" [[$iterm getInst] getName] \
+            [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
     }
     detailed_placement
 }

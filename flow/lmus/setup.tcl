@@ -96,6 +96,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # the tree builder's bound holds a reserve for routing inside it, so it sits below the 80 ps limit
 set clock_skew_bound 60
 set clock_root_rule spaced_root
+# a memory's clock pin takes 25 fF, on which the wrapper's x1 gate gives a 380 ps slew and comes 160 ps late at SS
+set memory_clock_gate ICGx8DC_ASAP7_75t_$primary_tag
 set crossing_registers {u_axil.*}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set hold_margin 10
