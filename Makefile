@@ -217,3 +217,4 @@ ci:
 	test $$failed -eq 0
 
 include scripts/checks.mk
+include scripts/reports.mk
