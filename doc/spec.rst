@@ -266,6 +266,14 @@ accesses each bank in 5.3% of its cycles and the table in 2.3% (``make memory-ga
 memory is therefore clocked through a clock gate of its own, open only in the cycles that read or write it (Clocks,
 resets and test). At 5.3% the nine views should draw about 1 mW, for about 30 mW in all.
 
+The clock-gating report of release 1.0 (``make clock-gating``, runs/13-breakdown-1.0.rst) found 92% of the registers
+behind a gate. Among the ungated groups, the four stages of the pivot unit's reciprocal pipeline (151 flops, 8 of the
+30 largest groups) took a clock in every cycle while their inputs changed in about 5% of cycles. Each stage now loads
+through a gate enabled by the valid bit of the stage before it, which only the stage's own valid bit and the
+mantissa register read, so no output changes. The largest ungated groups left are the sequencer's lane-issue registers
+(``class_q``, ``issued_q``, ``pending_q`` and ``todo_q``, 280 flops, about 0.29 mW by the report). They are left as
+they are in release 1.1, because the bounded proofs that answer the surviving mutant read that logic as written.
+
 The power and size targets of release 1.1 are goals of the sign-off configuration. Every other target of release 1.0
 stays at its limit.
 
@@ -441,7 +449,9 @@ The die is 3 high by 2 wide, with the long sides east and west, and the core is 
 scan-inserted netlist (every flop as its scan twin) plus the nine macros, over the core. With the core ``w`` wide and
 ``h = 1.5 w + m`` high for a margin ``m``, so that the die keeps the 3:2 ratio, ``1.5 w^2 + m w`` equals that area.
 The trial placement run (runs/01-trial-placement.rst) gave 8,259 um2 of cells and 5,969 um2 of macros, so the core is
-131.868 by 200.070 um and the die 136.188 by 204.390 um (aspect 1.5008).
+131.868 by 200.070 um and the die 136.188 by 204.390 um (aspect 1.5008). This outline was frozen with the RTL, so the
+flow keeps its core width for any later netlist (``frozen_core_width``), and the starting utilization moves with the
+netlist instead.
 
 ::
 

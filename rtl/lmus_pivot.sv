@@ -226,12 +226,23 @@ module lmus_pivot #(
   logic [17:0] seed_x_q;
   logic [4:0]  seed_shift_q;
   logic        seed_positive_q;
+  logic        seed_clk;
+
+  lmus_clock_gate u_seed_gate (
+    .clk     (clk),
+    .enable  (pivot_valid_q || core_rst),
+    .scan_en (scan_en),
+    .gclk    (seed_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (core_rst)
       seed_valid_q <= 1'b0;
     else
       seed_valid_q <= pivot_valid_q;
+  end
+
+  always_ff @(posedge seed_clk) begin
     seed_q          <= lmus_tables_pkg::recip_seed(reciprocal_x_q[16:10]);
     seed_x_q        <= reciprocal_x_q;
     seed_shift_q    <= reciprocal_shift_q;
@@ -247,12 +258,23 @@ module lmus_pivot #(
   logic [16:0] first_seed_q;
   logic [4:0]  first_shift_q;
   logic        first_positive_q;
+  logic        first_clk;
+
+  lmus_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (seed_valid_q || core_rst),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (core_rst)
       first_valid_q <= 1'b0;
     else
       first_valid_q <= seed_valid_q;
+  end
+
+  always_ff @(posedge first_clk) begin
     first_quotient_q <= first_product[34:17];
     first_carry_q    <= first_product[16] && (|first_product[15:0] || first_product[17]);
     first_seed_q     <= seed_q;
@@ -265,12 +287,23 @@ module lmus_pivot #(
   logic [16:0] error_seed_q;
   logic [4:0]  error_shift_q;
   logic        error_positive_q;
+  logic        error_clk;
+
+  lmus_clock_gate u_error_gate (
+    .clk     (clk),
+    .enable  (first_valid_q || core_rst),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (core_rst)
       error_valid_q <= 1'b0;
     else
       error_valid_q <= first_valid_q;
+  end
+
+  always_ff @(posedge error_clk) begin
     error_q          <= 19'h40000 - 19'(first_quotient_q) - 19'(first_carry_q);
     error_seed_q     <= first_seed_q;
     error_shift_q    <= first_shift_q;
@@ -285,12 +318,23 @@ module lmus_pivot #(
   logic        second_carry_q;
   logic [4:0]  second_shift_q;
   logic        second_positive_q;
+  logic        second_clk;
+
+  lmus_clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (error_valid_q || core_rst),
+    .scan_en (scan_en),
+    .gclk    (second_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (core_rst)
       second_valid_q <= 1'b0;
     else
       second_valid_q <= error_valid_q;
+  end
+
+  always_ff @(posedge second_clk) begin
     second_quotient_q <= second_product[35:17];
     second_carry_q    <= second_product[16] && (|second_product[15:0] || second_product[17]);
     second_shift_q    <= error_shift_q;

@@ -30,7 +30,7 @@ detailed_placement
 # setup and hold at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 memory_hold_margin $macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -16,7 +16,7 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 # repair on the global routes, at both corners
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 memory_hold_margin $macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]

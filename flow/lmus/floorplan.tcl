@@ -28,6 +28,10 @@ set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set margin_term [expr {2 * ($die_aspect - 1.0) * $core_margin}]
 set core_width [expr {(-$margin_term + sqrt($margin_term ** 2 + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
 set core_width [snap $core_width [expr {2 * $site_width}]]
+if {[info exists frozen_core_width]} {
+    puts [format "floorplan: core width %.3f from the netlist, %.3f frozen" $core_width $frozen_core_width]
+    set core_width $frozen_core_width
+}
 set core_height [snap [expr {$die_aspect * $core_width + $margin_term}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

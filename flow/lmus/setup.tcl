@@ -40,6 +40,8 @@ set flow_mode func
 
 # floorplan
 set start_utilization 0.54
+# the outline frozen with the RTL at release 1.0, 136.188 x 204.390 um, which later netlists keep
+set frozen_core_width 131.868
 set die_aspect 1.5
 # 8 rows and 40 sites, so rows and tracks keep the die's grid
 set core_margin 2.16
@@ -100,6 +102,9 @@ set clock_root_rule spaced_root
 set memory_clock_gate ICGx8DC_ASAP7_75t_$primary_tag
 set crossing_registers {u_axil.*}
 set clock_delay_cell BUFx2_ASAP7_75t_L
+# the specification's +40 ps of setup slack at SS, less the 8 to 12 ps that the extracted routing has read above the
+# global-route estimate
+set setup_margin 30
 set hold_margin 10
 set macro_hold_margin 20
 # the constraints' hold uncertainty, to which the memories' margin is added
