@@ -32,12 +32,13 @@ proc violations {label} {
         append line [format " %s shift_hold %.1f" $corner $hold]
         if {$hold < 0} { lappend found hold }
     }
-    set_case_analysis 0 [get_ports scan_en]
+    # the scan enable's tree switches in test, though case analysis holds it in both modes
     foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
                               fanout [sta::max_fanout_violation_count]] {
         append line " $limit $count"
         if {$count > 0} { lappend found electrical }
     }
+    set_case_analysis 0 [get_ports scan_en]
     puts $line
     lsort -unique $found
 }
@@ -69,16 +70,18 @@ set before [cell_state]
 remove_fillers
 global_route -start_incremental
 if {"electrical" in $found} {
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
 }
 if {"setup" in $found} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {"hold" in $found} {
     memory_hold_margin $eco_macro_hold_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
     set_case_analysis 0 [get_ports scan_en]
     memory_hold_margin 0
 }

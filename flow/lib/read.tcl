@@ -15,6 +15,7 @@ foreach corner $corners {
 
 # options that the installed tools take beyond OpenROAD's
 set clock_tree_options {}
+set hold_repair_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
 }

@@ -60,9 +60,9 @@ proc ungated_clock_nets {port} {
     return $reached
 }
 
-# each memory's gate goes beside the memory's clock pin and hangs on the parent net of the nearest ungated leaf
-# buffer, in that buffer's place, so the memory is clocked with the registers around it; hung on a leaf net, a far
-# memory slowed that leaf's registers
+# each memory's gate goes beside the memory's clock pin and hangs on the tree above the nearest ungated leaf buffer,
+# so the memory is clocked with the registers around it or ahead of them; hung on a leaf net, a far memory slowed that
+# leaf's registers
 proc attach_macro_clocks {detached port} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -97,13 +97,128 @@ proc attach_macro_clocks {detached port} {
         set gate [$clock_pin getInst]
         $gate swapMaster [[ord::get_db] findMaster $::memory_clock_gate]
         [$iterm getNet] setSigType CLOCK
-        $clock_pin connect [[$best findITerm A] getNet]
+        set net [[$best findITerm A] getNet]
+        for {set level 0} {$level < $::memory_clock_levels_ahead} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        $clock_pin connect $net
         $gate setLocation [expr {$px + $outside * $dbu}] $py
         $gate setPlacementStatus PLACED
-        puts [format "clock: %s/clk through %s, on the parent net of %s %.1f um away" [[$iterm getInst] getName] \
-            [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        puts [format "clock: %s/clk through %s on %s, above %s %.1f um away" [[$iterm getInst] getName] \
+            [$gate getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
     }
     detailed_placement
+}
+
+# the clock gate whose tree clocks a register, through clock buffers
+proc register_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return $inst }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# registers that take an input port through buffers alone
+proc port_registers {patterns} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set name [$bterm getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set matched 1 }
+        }
+        if {!$matched} continue
+        set frontier [list [$bterm getNet]]
+        while {[llength $frontier]} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match BUF* $master]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                        dict set registers [$inst getName] $inst
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    dict values $registers
+}
+
+# the port registers sit at the far end of the tree behind their gates, later than the mean arrival that the input
+# delays count from, so hold at the inputs took several buffers a bit; a gate that clocks port registers alone hangs
+# a level higher
+proc advance_port_gates {patterns levels} {
+    set port_flops [port_registers $patterns]
+    set gates {}
+    foreach flop $port_flops {
+        set gate [register_gate $flop]
+        if {$gate ne ""} { dict set gates [$gate getName] $gate }
+    }
+    set moved 0
+    dict for {name gate} $gates {
+        set total 0
+        set captured 0
+        foreach flop [gate_registers $gate] {
+            incr total
+            if {$flop in $port_flops} { incr captured }
+        }
+        if {$captured < $total} {
+            puts "clock: $name kept, $captured of its $total registers take a port"
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$net eq [$clock_pin getNet]} continue
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts "clock: $name, $total port registers, on [$net getName]"
+        incr moved
+    }
+    puts "clock: [llength $port_flops] port registers, [dict size $gates] gates, $moved hung higher"
+}
+
+# registers below a clock gate, through clock buffers
+proc gate_registers {gate} {
+    set flops {}
+    set frontier [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[string match SDFH* $master]} {
+                    lappend flops $inst
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $flops
 }
 
 # nets of the tree that feed only other tree cells, from the port down
@@ -161,3 +276,4 @@ proc memory_hold_margin {margin} {
     set pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] $pins
 }
+

@@ -100,13 +100,22 @@ set clock_skew_bound 60
 set clock_root_rule spaced_root
 # a memory's clock pin takes 25 fF, on which the wrapper's x1 gate gives a 380 ps slew and comes 160 ps late at SS
 set memory_clock_gate ICGx8DC_ASAP7_75t_$primary_tag
+# the memories' inputs need 50 ps of hold and have about 290 ps of setup slack at SS, so each memory is clocked a level
+# of the tree ahead of the registers around it
+set memory_clock_levels_ahead 1
+# the gates of the stream and command inputs' registers, a level of the tree ahead as well
+set early_port_inputs {gram_* cmd_* res_ready}
+set port_gate_levels_ahead 1
 set crossing_registers {u_axil.*}
 set clock_delay_cell BUFx2_ASAP7_75t_L
-# the specification's +40 ps of setup slack at SS, less the 8 to 12 ps that the extracted routing has read above the
-# global-route estimate
-set setup_margin 30
+# setup repair at the clock-tree and routing stages keeps the specification's +40 ps at SS and the 3 ps that
+# extraction took from the global-route estimate at the worst of the paths within 60 ps
+set setup_margin 43
+# hold repair keeps what extraction took from either estimate at 99.9% of the registers within 30 ps, the AXI port's
+# registers apart, whose few endpoints beyond it the eco stage repairs on the extraction; the memories, whose long
+# write-data nets both estimates make too slow, keep 22 ps more
 set hold_margin 10
-set macro_hold_margin 20
+set macro_hold_margin 22
 # the constraints' hold uncertainty, to which the memories' margin is added
 set hold_uncertainty 8
 
