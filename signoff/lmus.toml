@@ -55,7 +55,7 @@ model = ["sim/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped to scan flops after the floorplan and the chains are stitched by location after global placement, so scan_out is tied low and scan_in is unread until then"
+reason = "the flops are swapped to scan flops after the floorplan and the chains are stitched by location after global placement and again by clock-tree leaf after the tree, so scan_out is tied low and scan_in is unread until then"
 
 # resets
 [[crossing]]
