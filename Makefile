@@ -200,7 +200,7 @@ function:
 
 # everything that continuous integration runs, each step counted, none skipped after a failure
 CI_STEPS := model-test function ci-flow test-ci-checks equivalence early test-check-floorplan reset-xcheck step-length lanes-range test-checks \
-    rate-check test-rate-check
+    memory-gating rate-check test-rate-check
 CI_LAYOUT_CHECKS := slvt-share slice-check reset-xcheck-netlist scan-shift
 ci:
 	@passed=0; failed=0; \

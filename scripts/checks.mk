@@ -288,7 +288,9 @@ test-mutant-equivalence-reset:
 # the rate unit ignores the pivot event's fields in cycles without the event, after any reset and without bound; and a
 # rate unit that sets its log stage's valid bit in reset, which the check must find not equivalent
 RATE_CHECK ?= $(BUILD)/rate-check
-RATE_FILES := rtl/lmus_tables_pkg.sv rtl/lmus_clock_gate.sv rtl/lmus_sram_256x32.sv rtl/lmus_rate.sv
+# the table's wrapper, with its clock gate, is a box compared at its pins: with the gate inside, the search for a
+# relation between the registers ran out of time
+RATE_FILES := rtl/lmus_tables_pkg.sv rtl/lmus_clock_gate.sv scripts/mutant_proof/table_box.sv rtl/lmus_rate.sv
 RATE_CHECK_ENV = DESIGN_SETUP=$(DESIGN_SETUP) MASKED=scripts/mutant_proof/rate_masked.sv WORK=$(RATE_CHECK) \
     THREADS=$(THREADS)
 
