@@ -182,20 +182,22 @@ without need. Each finding came with the figures that show it.
        the parent net of the nearest leaf buffer.
      - ``make memory-gating`` (every bench run, read data equal to an ungated twin in every cycle) and its late-gate
        case; the bench on RTL and netlists in the sign-off; ``make clock-tree-final`` (the memories' clock pins
-       against the insertion and skew limits) and its late-memory case; sign-off power
+       against the insertion and skew limits) and its late-memory case; sign-off power and goal ``power_mw``
+       (runs/15-release-1.1.rst)
    * - R3-2
      - About 3,650 hold buffers at the clock-tree stage, mostly on scan hops, from a hold margin of 10 ps over the
        uncertainty on every hop between flops on different leaves of the tree.
      - moderate
      - The chains are stitched again after the clock tree, leaf by leaf, and each stage's hold margin follows what
        was measured between its parasitic estimate and the extraction.
-     - ``make scan-shift``; the flow's floorplan check of the chains; sign-off hold in both modes; the run records of
-       release 1.1
+     - ``make scan-shift``; the flow's floorplan check of the chains; sign-off hold in both modes and goal
+       ``placed_cells``; runs/14-release-1.1-closure.rst (hold buffers 5,015 to 1,355)
    * - R3-3
      - The clock tree and registers, 4.2 mW together, had no clock-gating coverage figure on record.
      - minor
      - ``make clock-gating`` reports the share of flops behind a gate and each gate's enable duty at the workload.
-     - ``make clock-gating`` and its bad input; the run records of release 1.1
+     - ``make clock-gating`` and its bad input; runs/13-breakdown-1.0.rst; the reciprocal pipeline's gates in
+       release 1.1
    * - R3-4
      - The surviving mutant of release 1.0 stands on its bounded proofs only.
      - minor

@@ -252,7 +252,9 @@ flops) for the overlap of one step's late updates with the next step's column, a
 The register file holds 2,304 bits rather than 2,592, since a diagonal entry stores its real part only. A third lane
 would add about 3,000 cells and no throughput that the target asks for, so ``LANES`` is 2. Placement adds the taps, the
 port buffers, the clock tree and about 3,700 hold buffers, most of them on scan-chain hops, for about 58,800 placed cells
-and 9,135 um2 of cell area (runs/03-second-layout.rst).
+and 9,135 um2 of cell area (runs/03-second-layout.rst). Release 1.1 stitches the chains again in the clock tree's order
+and sets its hold margins from measurement (Margins), and places 1,355 hold buffers, 55,064 cells and 8,907 um2
+(runs/15-release-1.1.rst).
 
 Power
 ~~~~~
@@ -428,16 +430,17 @@ ASAP7 scan flops have no asynchronous reset. Every clock gate's enable includes 
 gated register takes its reset. The readies and valids of a domain's ports are gated by the synchronizer output directly,
 not through a register. The constraints bound each reset pin by ``set_max_delay`` to its synchronizer.
 
-Every register is a scan flop, and every register group with a common enable is clock-gated through
-``lmus_clock_gate``, whose test enable is ``scan_en``. Each memory has a gate of its own in its wrapper, enabled by the
-memory's ``ce``. The gate's latch is open while the clock is low, so ``ce`` is taken in the same cycle as the address
-and the macro sees a rising edge only when it would act on it. The memory model acts only on an edge with ``ce_in``
-high and holds ``rd_out`` otherwise, so the gate changes no read data. ``make memory-gating`` runs every bench run with
-each memory beside a twin on the free-running clock and requires equal read data in every cycle and a gated edge in
-exactly the access cycles; a gate that opens a cycle late fails it. Synthesis maps the flops to ``DFFHQN``, and the flow swaps them to
-``SDFH`` after the floorplan and stitches 16 chains by location after a first global placement: chains 0 to 14 on
-``clk_core`` and chain 15 on ``clk_cfg``, so no chain crosses a domain and no lockup latch is needed. ``SDFH`` has only an
-inverted output, so every chain inverts. No chain ends on a synchronizer's first stage.
+Every register is a scan flop, and every register group with a common enable is clock-gated through ``lmus_clock_gate``,
+whose test enable is ``scan_en``. Each memory has a gate of its own in its wrapper, enabled by the memory's ``ce``. The
+gate's latch is open while the clock is low, so ``ce`` is taken in the same cycle as the address and the macro sees a
+rising edge only when it would act on it. The memory model acts only on an edge with ``ce_in`` high and holds ``rd_out``
+otherwise, so the gate changes no read data. ``make memory-gating`` runs every bench run with each memory beside a twin
+on the free-running clock and requires equal read data in every cycle and a gated edge in exactly the access cycles; a
+gate that opens a cycle late fails it. Synthesis maps the flops to ``DFFHQN``, and the flow swaps them to ``SDFH`` after
+the floorplan and stitches 16 chains by location after a first global placement: chains 0 to 14 on ``clk_core`` and
+chain 15 on ``clk_cfg``, so no chain crosses a domain and no lockup latch is needed. ``SDFH`` has only an inverted
+output, so every hop inverts and a chain of an odd number of flops inverts as a whole. No chain ends on a synchronizer's
+first stage. After the clock tree the chains are stitched again in the tree's order (Clock tree).
 
 The block is flat, with one sign-off level. Flat timing across a hierarchy therefore does not apply.
 
@@ -514,14 +517,41 @@ specification's 80 ps, to leave room for routing) and clock wires priced on M5, 
 layer that the platform assumes. The farthest registers lie about 130 um east and 195 um north of the pins, some 325 um
 of wire. A buffered tree over the 9,935 registers needs four or five levels of buffers, about 45 ps each at the slow
 corner, plus a clock gate of about 60 ps and the wire, so the expected insertion is near 300 ps, inside the 350 ps
-limit. The nine SRAM clock pins are taken off before the build, since the builder would give them a tree of their own
-clocked well ahead of the registers, and each then gets its own buffer on the parent net of the nearest ungated leaf
-buffer. A double-spacing rule applies to the root nets. The kit's width table allows no double width on M2 to M7, and
+limit. The nine memories' clock gates are taken off before the build, since the builder would give them a tree of their
+own clocked well ahead of the registers. Each gate is then placed beside its memory's clock pin, sized to ``ICGx8DC``
+(the pin takes 25 fF, on which the x1 gate gave a 380 ps slew), and hung on the tree one level above the nearest
+ungated leaf buffer. The memories' inputs need 50 ps of hold and have about 290 ps of setup slack at SS, so a memory
+clocked a level ahead of the registers around it trades setup that it does not need for hold that it does. The gates
+of the stream and command input registers (``u_ingest``'s two entry gates and header gate, ``u_seq``'s command gate)
+hang a level higher as well. Those registers sit at the far end of the tree, behind their gates, 30 to 40 ps after the
+mean arrival that the input delays count from, and their hold took several buffers a bit. A double-spacing rule
+applies to the root nets. The kit's width table allows no double width on M2 to M7, and
 the router drops a double-width rule as a whole, so the rule is spacing only.
 
 ``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
 ``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the
 constraints are read again, so the port budgets count from the mean clock arrival, and setup and hold are repaired at
-the slow and fast corners with a hold margin of 10 ps (30 ps at the SRAM inputs, which have only a typical view), in
-``func`` and then in ``shift``.
+the slow and fast corners, in ``func`` and then in ``shift``. The scan enable's buffer tree is repaired for slew with
+its case analysis lifted, since it switches in test although both modes hold it constant.
+
+After the tree, the scan chains are stitched again in the tree's order: a depth-first walk from each clock port takes
+the nearest branch or leaf next and each leaf's flops as a short path, and the walk is cut into the same 16 chains of
+equal length. About 9,200 of the 9,920 scan hops then join flops on one leaf buffer, which need no hold padding, where
+the stitching by location left most hops between leaves (runs/14-release-1.1-closure.rst).
+
+Margins
+~~~~~~~
+
+Setup and hold are repaired at the clock-tree stage on placement parasitics and at the routing stage on the global
+routes. Both estimates were compared endpoint by endpoint with the extracted parasitics of release 1.0's final
+database, at both corners and in both modes. Over the 10,761 register endpoints within 30 ps of zero hold at FF, the
+extracted slack lay 0.8 ps above the placement estimate and 0.4 ps above the global-route estimate on average, and
+12.0 ps and 11.5 ps below them at the 99.9th percentile. The worst were the AXI port's registers, 24 ps below. Outside
+them the 99.9th percentile was 9.2 ps, so both stages repair hold to 10 ps over the 8 ps uncertainty, and the ECO stage
+repairs the few endpoints beyond that on the extraction with 5 ps in hand. The memories' long write-data nets are
+slower in both estimates than once extracted, and their inputs within 60 ps of zero lost up to 33.5 ps, so they keep
+22 ps more, 32 ps in all. At SS the smallest hold slack was 22 ps estimated and 25 ps extracted, so the fast corner
+sets every hold margin. Setup is repaired to 43 ps: the specification's +40 ps at SS and the 2.6 ps that extraction
+took from the global-route estimate at the 99.9th percentile of the endpoints within 60 ps. Hold repair pads only the
+endpoints that miss their margin.
 

@@ -133,6 +133,44 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - 
      - 
      - 
+   * - `power and area of release 1.0 <13-breakdown-1.0.rst>`_
+     - d668692
+     - release 1.0's final database and sign-off power report read by kind, unit and clock gate; no layout run
+     - as release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `release 1.1 closure <14-release-1.1-closure.rst>`_
+     - 931105a to 85326a8
+     - twelve development runs to the final database, two partial sign-offs; the last: every judged check and goal
+       passed
+     - +74.5 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - not recorded
+     - not run
+     - 8,907 um2, 56.8%
+   * - `release 1.1, record run <15-release-1.1.rst>`_
+     - 6180772
+     - GDS and views from a clean checkout, ECO stage unchanged, whole sign-off with ``--record``: SIGNOFF PASS
+     - +74.5
+     - 0
+     - +2.9
+     - 1 edge, 1 track
+     - 0 (59 of 294 windows)
+     - 8,907 um2, 56.8%
+   * - `release 1.1 <15-release-1.1.rst>`_
+     - 4071410
+     - GDS and views from a clean checkout, ECO stage unchanged, whole sign-off with ``--release``: SIGNOFF PASS, 29 passed with the
+       record; every own check passed
+     - +74.5
+     - 0
+     - +2.9
+     - 1 edge, 1 track
+     - 0 (59 of 294 windows)
+     - 8,907 um2, 56.8%
 
 RTL freeze
 ----------
