@@ -260,21 +260,23 @@ Power
 ~~~~~
 
 Power is judged by the sign-off at the workload, the bench's ``workload`` run between its ``power_from_ns`` and
-``power_to_ns`` figures, with the memories' locked powers (2.5 mW per bank and 1.5 mW for the table) added to what
-their Liberty views give. Release 1.0 drew 49.1 mW there: 42.0 mW in the macros, of which 21.5 mW are the locked powers
-and 20.6 mW come from the views, and 7.07 mW outside them. Each memory's view charges its clock pin on every rising
-and every falling edge of its clock, whether ``ce_in`` is high or not, about 2.3 mW a memory, while the workload
-accesses each bank in 5.3% of its cycles and the table in 2.3% (``make memory-gating``). From release 1.1 on, each
-memory is therefore clocked through a clock gate of its own, open only in the cycles that read or write it (Clocks,
-resets and test). At 5.3% the nine views should draw about 1 mW, for about 30 mW in all.
+``power_to_ns`` figures, with the memories' locked powers (2.5 mW per bank and 1.5 mW for the table) added to what their
+Liberty views give. Release 1.0 drew 49.1 mW there: 42.0 mW in the macros, of which 21.5 mW are the locked powers and
+20.6 mW come from the views, and 7.07 mW outside them. Each memory's view charges its clock pin on every rising and
+every falling edge of its clock, whether ``ce_in`` is high or not, about 2.3 mW a memory, while the workload accesses
+each bank in 5.3% of its cycles and the table in 2.3% (``make memory-gating``). From release 1.1 on, each memory is
+therefore clocked through a clock gate of its own, open only in the cycles that read or write it (Clocks, resets and
+test). At 5.3% the nine views should draw about 2 mW with their leakage (1.2 mW), for about 30 mW in all; release 1.1
+drew 30.58 mW (runs/15-release-1.1.rst).
 
 The clock-gating report of release 1.0 (``make clock-gating``, runs/13-breakdown-1.0.rst) found 92% of the registers
-behind a gate. Among the ungated groups, the four stages of the pivot unit's reciprocal pipeline (151 flops, 8 of the
-30 largest groups) took a clock in every cycle while their inputs changed in about 5% of cycles. Each stage now loads
-through a gate enabled by the valid bit of the stage before it, which only the stage's own valid bit and the
-mantissa register read, so no output changes. The largest ungated groups left are the sequencer's lane-issue registers
-(``class_q``, ``issued_q``, ``pending_q`` and ``todo_q``, 280 flops, about 0.29 mW by the report). They are left as
-they are in release 1.1, because the bounded proofs that answer the surviving mutant read that logic as written.
+behind a gate. Among the ungated groups, the four stages of the pivot unit's reciprocal pipeline (151 flops, 8 of the 30
+largest groups) took a clock in every cycle while their inputs changed in about 5% of cycles. Each stage now loads
+through a gate enabled by the valid bit of the stage before it. A stage's data are read only by the next stage's load
+and, at the end, by the mantissa register's, each enabled by the valid bit that marks a fresh load, so no output changes
+(every bench run, on RTL and netlists). The largest ungated groups left are the sequencer's lane-issue registers
+(``class_q``, ``issued_q``, ``pending_q`` and ``todo_q``, 280 flops, about 0.29 mW by the report). They are left as they
+are in release 1.1, because the bounded proofs that answer the surviving mutant read that logic as written.
 
 The power and size targets of release 1.1 are goals of the sign-off configuration. Every other target of release 1.0
 stays at its limit.
