@@ -197,7 +197,7 @@ minute, and the bad rate unit is still found not equivalent.
 Power recovery. After release 1.1's runs, one more development run of commit 4735c4c added a power recovery pass to
 the routing stage, after its repairs and held to the 43 ps setup margin, to downsize what the repairs had enlarged.
 It changed no cell: every move that it tried was taken back (``1sx``, ``2bx``, ``3rx``, ``30fx`` in its table,
-``Resized 0``), and the routed database came out with the same slack. The pass is not in the flow.
+nothing resized or removed), and the routed database read within 3 ps of the release layout's slack. The pass is not in the flow.
 
 Not run: the development runs had no whole sign-off. Their sign-off runs left out the function, DRC, LVS and IR checks,
 which the release run made (runs/15-release-1.1.rst).
