@@ -194,10 +194,11 @@ table's wrapper held its clock gate (``rate-check: FAIL, rate-check: no answer (
 threads). With the wrapper as a box compared at its pins, as the table macro was before, it is equivalent again in a
 minute, and the bad rate unit is still found not equivalent.
 
-Power recovery. After release 1.1's runs, one more development run of commit 4735c4c added a power recovery pass to
-the routing stage, after its repairs and held to the 43 ps setup margin, to downsize what the repairs had enlarged.
-It changed no cell: every move that it tried was taken back (``1sx``, ``2bx``, ``3rx``, ``30fx`` in its table,
-nothing resized or removed), and the routed database read within 3 ps of the release layout's slack. The pass is not in the flow.
+Power recovery. After release 1.1's runs, one more development run of commit 4735c4c added a power recovery pass to the
+routing stage, after its repairs and held to the 43 ps setup margin, to downsize what the repairs had enlarged. It
+changed no cell: every move that it tried was taken back (``1sx``, ``2bx``, ``3rx``, ``30fx`` in its table, nothing
+resized or removed), and the routed database read within 3 ps of the release layout's slack. The pass is not in the
+flow.
 
 Not run: the development runs had no whole sign-off. Their sign-off runs left out the function, DRC, LVS and IR checks,
 which the release run made (runs/15-release-1.1.rst).
