@@ -3,7 +3,27 @@ include tools/tools.mk
 SHELL := /bin/bash
 
 THREADS ?= 8
-BUILD ?= build/flow
+
+# speed grades: lmus is the 800 MHz block and lmus_1g the 1 GHz grade, each with its own build folder, checks folder
+# and sign-off configuration
+GRADES := lmus lmus_1g
+GRADE ?= lmus
+ifeq ($(GRADE),lmus)
+export LMUS_CORE_PERIOD_PS := 1250
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),lmus_1g)
+export LMUS_CORE_PERIOD_PS := 1000
+GRADE_SUFFIX := _1g
+else
+$(error GRADE is one of $(GRADES))
+endif
+export LMUS_GRADE := $(GRADE)
+BUILD ?= build/flow$(GRADE_SUFFIX)
+CHECKS ?= build/checks$(GRADE_SUFFIX)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+SIGNOFF_RESULTS ?= build/signoff/$(GRADE)
+POWER_LIMITS ?= signoff/$(GRADE).limits.toml
+REPORTS ?= build/reports$(GRADE_SUFFIX)
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES := func shift
 
@@ -15,7 +35,7 @@ FLOW_LIB := flow/lib/read.tcl flow/lib/rc.tcl
 DESIGN_SCRIPTS := $(wildcard flow/lmus/*.tcl)
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: ci model-test function all synth floorplan gplace place cts route eco final views signoff ci-flow equivalence early check-floorplan \
+.PHONY: ci model-test function all synth floorplan gplace place cts route eco final views signoff signoff-grade ci-flow equivalence early check-floorplan \
         test-check-floorplan test-ci-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -123,7 +143,7 @@ $(BUILD)/final/lmus.odb: $(BUILD)/final.sum
 	    --gds $(call SETTING,cell_gds) --empty $(call SETTING,macro_cells) --out $(@D)/lmus.gds \
 	    > $(@D)/merge.log 2>&1 || (tail -30 $(@D)/merge.log; exit 1)
 	python3 flow/lib/picture.py --def $(@D)/lmus.def --lef $(call SETTING,cell_lefs) $(call SETTING,macro_lefs) \
-	    --width 700 --out doc/layout.png > $(@D)/picture.log 2>&1 || (tail -30 $(@D)/picture.log; exit 1)
+	    --width 700 --out doc/layout$(GRADE_SUFFIX).png > $(@D)/picture.log 2>&1 || (tail -30 $(@D)/picture.log; exit 1)
 final: $(call STAGE_REPORTS,final,$(CORNERS))
 	@cat $^
 
@@ -131,13 +151,22 @@ final: $(call STAGE_REPORTS,final,$(CORNERS))
 views: hand-off-views final
 	@ls $(VIEWS)
 
-# every stage from a clean checkout, then the whole sign-off and the own checks
-OWN_CHECKS ?= checks test-checks test-clock-tree-memories integration-trial test-integration-trial mutant-proof test-mutant-proof \
-    mutant-equivalence test-mutant-equivalence
+# every stage of both grades from a clean checkout, each grade's sign-off and layout checks, then the checks of the
+# RTL and of the checks themselves, which the grades share
+GRADE_CHECKS ?= reset-xcheck-netlist slvt-share slice-check scan-shift clock-tree clock-tree-final test-clock-tree-memories \
+    integration-trial
+SHARED_CHECKS ?= reset-xcheck memory-gating step-length lanes-range test-checks test-integration-trial mutant-proof \
+    test-mutant-proof mutant-equivalence test-mutant-equivalence
 SIGNOFF_FLAGS ?=
-signoff: views
-	set -o pipefail; signoff run signoff/lmus.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; verdict=$$?; \
-	    $(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) || verdict=1;) \
+signoff:
+	verdict=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || verdict=1; done; \
+	$(if $(strip $(SHARED_CHECKS)),$(MAKE) -k $(SHARED_CHECKS) || verdict=1;) \
+	exit $$verdict
+
+signoff-grade: views design_1g.json
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log; verdict=$$?; \
+	    $(if $(strip $(GRADE_CHECKS)),$(MAKE) -k $(GRADE_CHECKS) || verdict=1;) \
 	    exit $$verdict
 
 # continuous integration: constraints, placement and grid after global placement
@@ -166,7 +195,7 @@ equivalence: $(BUILD)/gplace/gplace.odb
 
 # early sign-off on the placed layout
 early: $(BUILD)/gplace/gplace.odb
-	signoff run signoff/lmus.toml --early $(BUILD)/gplace/gplace.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/gplace/gplace.def
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/gplace/gplace.odb
@@ -218,3 +247,7 @@ ci:
 
 include scripts/checks.mk
 include scripts/reports.mk
+
+# the 1 GHz grade's design description, with its clocks
+design_1g.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py design.json --core-period-ns 1.0 --out $@

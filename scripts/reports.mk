@@ -12,8 +12,9 @@ POWER_TABLE ?= $(SIGNOFF_RESULTS)/power/instances.tsv
 SIGNOFF_REPORT ?= $(SIGNOFF_RESULTS)/report.json
 ACTIVITY ?= $(SIGNOFF_RESULTS)/activity/activity.tcl
 POWER_LIMITS ?= signoff/lmus.limits.toml
+SLACK_DB ?= $(BUILD)/gplace/gplace.odb
 
-.PHONY: reports test-reports breakdown test-breakdown power-by-unit test-power-by-unit clock-gating test-clock-gating
+.PHONY: reports test-reports slack-by-unit breakdown test-breakdown power-by-unit test-power-by-unit clock-gating test-clock-gating
 
 reports: breakdown power-by-unit clock-gating
 test-reports: test-breakdown test-power-by-unit test-clock-gating
@@ -22,6 +23,14 @@ test-reports: test-breakdown test-power-by-unit test-clock-gating
 define report_result
 	@grep -q '^$(2): PASS' $(1) || (echo "$(2): no PASS line in $(1)"; exit 1)
 endef
+
+# worst setup slack in func at the slow corner by unit, endpoint kind and register, on placement parasitics; give
+# CLOCK_TREE_BUILT=1 for a database behind the clock tree
+slack-by-unit:
+	@mkdir -p $(REPORTS)/slack
+	STAGE_DIR=$(REPORTS)/slack SLACK_DB=$(SLACK_DB) $(PNR_RUN) scripts/slack_by_unit.tcl \
+	    > $(REPORTS)/slack/slack_by_unit.log 2>&1 || (tail -20 $(REPORTS)/slack/slack_by_unit.log; exit 1)
+	@grep -v '^read \|^\[INFO\|^generated-by\|^wrote ' $(REPORTS)/slack/slack_by_unit.log
 
 # cells and area by kind, hold buffers by cause and stage, gated registers
 breakdown:

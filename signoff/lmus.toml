@@ -12,6 +12,7 @@ gds = "build/flow/final/lmus.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LMUS_CORE_PERIOD_PS = "1250" }
 
 [[mode]]
 name = "shift"

@@ -29,9 +29,15 @@ proc read_commands {file} {
 # late mean serves -max and the early mean -min, as a reference pin's arrival would
 proc resolve {commands means notes keep_drivers} {
     set clock_of {}
+    set values {}
     set lines {}
     foreach command $commands {
         set text [string trim $command]
+        if {[regexp {^set\s+(\w+)\s+(\$::env\(\w+\)|\[expr\s+\{[^\[\]]*\}\])$} $text -> name value]} {
+            dict set values $name [dict with values { subst $value }]
+            lappend lines "set $name [dict get $values $name]"
+            continue
+        }
         if {[regexp {^source\s+(\S+)$} $text -> file]} {
             if {[file tail $file] ne "sdc.tcl"} { error "view_sdc: $file would not travel with the view" }
             lappend lines {*}$notes "set_propagated_clock \[all_clocks\]"
@@ -42,9 +48,12 @@ proc resolve {commands means notes keep_drivers} {
             continue
         }
         if {[regexp {^set_driving_cell\s} $text] && !$keep_drivers} continue
-        if {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(.+)$} $text \
+        if {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+|\$\w+)\s+(.+)$} $text \
                 -> command name side budget objects] && [dict exists $clock_of $name]} {
             set clock [dict get $clock_of $name]
+            if {[string index $budget 0] eq "\$"} {
+                set budget [dict get $values [string range $budget 1 end]]
+            }
             set mean 0.0
             if {[dict exists $means $clock]} {
                 set mean [lindex [dict get $means $clock] [expr {$side eq "-max" ? 1 : 0}]]

@@ -1,4 +1,8 @@
 set design_top lmus
+# the speed grade, lmus for the 800 MHz block or lmus_1g for the 1 GHz grade, and its clk_core period in ps
+set grade $::env(LMUS_GRADE)
+set core_period [dict get {lmus 1250 lmus_1g 1000} $grade]
+if {$core_period != $::env(LMUS_CORE_PERIOD_PS)} { error "setup: the period of $grade is $core_period ps" }
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # cell flavors, the first gives flops, clock gates and clock buffers
@@ -108,9 +112,9 @@ set early_port_inputs {gram_* cmd_* res_ready}
 set port_gate_levels_ahead 1
 set crossing_registers {u_axil.*}
 set clock_delay_cell BUFx2_ASAP7_75t_L
-# setup repair at the clock-tree and routing stages keeps the specification's +40 ps at SS and the 3 ps that
-# extraction took from the global-route estimate at the worst of the paths within 60 ps
-set setup_margin 43
+# setup repair at the clock-tree and routing stages keeps the 3 ps that extraction took from the global-route
+# estimate at the worst of the paths within 60 ps, and at 800 MHz the specification's +40 ps at SS above that
+set setup_margin [dict get {lmus 43 lmus_1g 3} $grade]
 # hold repair keeps what extraction took from either estimate at 99.9% of the registers within 30 ps, the AXI port's
 # registers apart, whose few endpoints beyond it the eco stage repairs on the extraction; the memories, whose long
 # write-data nets both estimates make too slow, keep 22 ps more
@@ -124,7 +128,7 @@ set hold_uncertainty 8
 set slew_margin 10
 set layer_adjustments {M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
 # 2% of the clk_core period
-set route_slack_floor 25
+set route_slack_floor [expr {$core_period / 50}]
 # each flavor's own, since the filler placer keeps every row's implant
 set fill_cells [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
 
