@@ -466,22 +466,14 @@ module lmus_pivot #(
     for (genvar p = 0; p < 2; p++) begin : g_buffer_parity
       for (genvar i = 0; i < 8; i++) begin : g_buffer_position
         logic [LANES-1:0] column_hit;
-        logic [1:0]       scale_hit;
         logic [35:0]      column_data;
-        logic [35:0]      scale_data;
         logic [35:0]      column_q;
         logic [35:0]      scale_q;
         logic             column_clk;
-        logic             scale_clk;
 
         for (genvar l = 0; l < LANES; l++) begin : g_column_port
           assign column_hit[l] = capture_hit[l] && capture_context[l] == 1'(c) && capture_position[l] == 3'(i)
                               && parity_q[c] == 1'(p);
-        end
-
-        for (genvar k = 0; k < 2; k++) begin : g_scale_port
-          assign scale_hit[k] = scale_write[k] && scale_write_context[k] == 1'(c)
-                             && scale_write_position[k] == 3'(i) && parity_q[c] == 1'(p);
         end
 
         always_comb begin
@@ -489,7 +481,6 @@ module lmus_pivot #(
           for (int l = 1; l < LANES; l++)
             if (column_hit[l])
               column_data = capture_data[l];
-          scale_data = scale_hit[1] ? scale_write_data[1] : scale_write_data[0];
         end
 
         lmus_clock_gate u_column_gate (
@@ -499,18 +490,34 @@ module lmus_pivot #(
           .gclk    (column_clk)
         );
 
-        lmus_clock_gate u_scale_gate (
-          .clk     (clk),
-          .enable  (|scale_hit || core_rst),
-          .scan_en (scan_en),
-          .gclk    (scale_clk)
-        );
-
         always_ff @(posedge column_clk)
           column_q <= column_data;
 
-        always_ff @(posedge scale_clk)
-          scale_q <= scale_data;
+        // the last position is never a row of an update, so it keeps no scaled entry
+        if (i < 7) begin : g_scale
+          logic [1:0]  scale_hit;
+          logic [35:0] scale_data;
+          logic        scale_clk;
+
+          for (genvar k = 0; k < 2; k++) begin : g_scale_port
+            assign scale_hit[k] = scale_write[k] && scale_write_context[k] == 1'(c)
+                               && scale_write_position[k] == 3'(i) && parity_q[c] == 1'(p);
+          end
+
+          assign scale_data = scale_hit[1] ? scale_write_data[1] : scale_write_data[0];
+
+          lmus_clock_gate u_scale_gate (
+            .clk     (clk),
+            .enable  (|scale_hit || core_rst),
+            .scan_en (scan_en),
+            .gclk    (scale_clk)
+          );
+
+          always_ff @(posedge scale_clk)
+            scale_q <= scale_data;
+        end else begin : g_no_scale
+          assign scale_q = '0;
+        end
 
         assign column_word[c][p][i] = column_q;
         assign scale_word[c][p][i]  = scale_q;

@@ -272,9 +272,13 @@ def main():
                                   "clock": toggles(activity, f"{name}.clk"), "ce": activity[f"{name}.ce_in"]}
         if not registers:
             raise InputError(f"no registers in {options.netlist}")
-        for register in registers.values():
-            if register["gate"]:
-                gates[register["gate"]]["registers"] += 1
+        for clocked in list(registers.values()) + list(memories.values()):
+            if clocked["gate"]:
+                gates[clocked["gate"]]["registers"] += 1
+        parents = {gate["parent"] for gate in gates.values() if gate["parent"]}
+        empty = sorted(name for name, gate in gates.items() if gate["registers"] == 0 and name not in parents)
+        if empty:
+            raise InputError(f"{len(empty)} of the {len(gates)} clock gates clock no register or memory, such as {empty[0]}")
         roots = sorted({register["root"] for register in registers.values()})
         root_toggles = {root: toggles(activity, root) for root in roots}
     except InputError as error:
@@ -344,9 +348,8 @@ def main():
     for root, count, gated in coverage:
         lines.append(f"{root}: {gated} of {count} registers behind a clock gate ({100.0 * gated / count:.2f}%)"
                      + (f", clock {root_toggles[root]:.4g} toggles/s" if root in root_toggles else ""))
-    empty = [name for name, gate in gates.items() if gate["registers"] == 0]
     nested = [name for name, gate in gates.items() if gate["parent"]]
-    lines.append(f"clock gates {len(gates)}, {len(empty)} clock no register, {len(nested)} sit behind another gate")
+    lines.append(f"clock gates {len(gates)}, each clocks a register or memory, {len(nested)} sit behind another gate")
     duties = sorted(gate["gated"] / gate["clock"] for gate in gates.values())
     if duties:
         lines.append(f"enable duty (GCLK toggles over CLK toggles): lowest {duties[0]:.4f}, median "

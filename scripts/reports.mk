@@ -14,10 +14,10 @@ ACTIVITY ?= $(SIGNOFF_RESULTS)/activity/activity.tcl
 POWER_LIMITS ?= signoff/lmus.limits.toml
 SLACK_DB ?= $(BUILD)/gplace/gplace.odb
 
-.PHONY: reports test-reports slack-by-unit breakdown test-breakdown power-by-unit test-power-by-unit clock-gating test-clock-gating
+.PHONY: reports test-reports slack-by-unit breakdown test-breakdown power-by-unit test-power-by-unit clock-gating test-clock-gating test-clock-gating-empty
 
 reports: breakdown power-by-unit clock-gating
-test-reports: test-breakdown test-power-by-unit test-clock-gating
+test-reports: test-breakdown test-power-by-unit test-clock-gating test-clock-gating-empty
 
 # a run that stops early has no result line, so the line is required
 define report_result
@@ -98,3 +98,15 @@ test-clock-gating:
 	@grep -q '^clock-gating: FAIL, no activity for g_lane\[.\]\.u_lane\.u_operand_gate\.u_cell\.GCLK$$' \
 	    $(REPORTS)/test/clock_gating_bad.log || (echo "clock-gating: the missing pin was not caught"; exit 1)
 	@echo "clock-gating: the missing pin was caught"
+
+# a gate that clocks no register or memory must stop the report
+GATE_NO_REGISTER = $(REPORTS)/test/gate_no_register
+test-clock-gating-empty:
+	@mkdir -p $(GATE_NO_REGISTER)
+	python3 tests/cases/gate_no_register/generate.py $(FINAL_NETLIST) $(ACTIVITY) $(GATE_NO_REGISTER)
+	-python3 scripts/clock_gating.py $(GATE_NO_REGISTER)/lmus.v $(GATE_NO_REGISTER)/activity.tcl \
+	    --out $(GATE_NO_REGISTER)/out > $(GATE_NO_REGISTER)/clock_gating.log
+	@grep '^clock-gating:' $(GATE_NO_REGISTER)/clock_gating.log
+	@grep -q '^clock-gating: FAIL, 1 of the [0-9]* clock gates clock no register or memory, such as spare_gate$$' \
+	    $(GATE_NO_REGISTER)/clock_gating.log || (echo "clock-gating: the gate that clocks nothing was not caught"; exit 1)
+	@echo "clock-gating: the gate that clocks nothing was caught"
