@@ -704,6 +704,7 @@ module lmus_seq #(
   logic             urgent;
   logic [1:0][27:0] issued;
   logic [1:0][27:0] completed;
+  logic [1:0]       starts;
 
   for (genvar c = 0; c < 2; c++) begin : g_issue_view
     logic       first_step;
@@ -711,6 +712,7 @@ module lmus_seq #(
     logic [27:0] ready;
 
     assign first_step = pivot_event[c] && state_q[c] == START;
+    assign starts[c]  = first_step;
     assign todo[c]    = todo_q[c] | (first_step ? pairs_with(pivot[c], remain_q[c]) : 28'd0);
     assign read[c]    = first_q[c] || first_step;
     assign parity[c]  = first_step ? 1'b1 : level_q[c];
@@ -729,7 +731,18 @@ module lmus_seq #(
   logic [1:0]       class_read_q;
   logic [1:0][27:0] issued_q;
 
-  always_ff @(posedge clk) begin
+  // with nothing to issue the classes and the issued words are zero and stay so; the enable reads registers and the
+  // first step's event rather than the late words that it covers
+  logic class_clk;
+
+  lmus_clock_gate u_class_gate (
+    .clk     (clk),
+    .enable  (|starts || |todo_q[0] || |todo_q[1] || |class_q || |issued_q || core_rst),
+    .scan_en (scan_en),
+    .gclk    (class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
     if (core_rst) begin
       class_q  <= '0;
       issued_q <= '0;
@@ -737,6 +750,9 @@ module lmus_seq #(
       class_q  <= {low[!urgent], low[urgent], high[1], high[0]};
       issued_q <= issued;
     end
+  end
+
+  always_ff @(posedge clk) begin
     class_context_q <= {!urgent, urgent, 2'b10};
     class_parity_q  <= parity;
     class_read_q    <= read;
@@ -846,7 +862,10 @@ module lmus_seq #(
     logic        launch_here;
     logic [4:0]  cycles_q;
 
+    logic        level_open;
+
     assign remain_after      = remain_q[c] & ~(8'd1 << pivot[c]);
+    assign level_open        = state_q[c] == RUN && step_cycle[c] == 4'd11;
     assign start_load        = subband_start && allocate == 1'(c);
     assign launch_here       = launch[c] && (c == 0 || !launch[0]);
     assign context_finish[c] = pivot_event[c] && remain_after == 8'd0;
@@ -874,8 +893,6 @@ module lmus_seq #(
         slot_q[c]        <= 1'b0;
         remain_q[c]      <= 8'd0;
         step_q[c]        <= 3'd0;
-        todo_q[c]        <= 28'd0;
-        pending_q[c]        <= 28'd0;
         level_q[c]       <= 1'b0;
         first_q[c]       <= 1'b0;
       end else begin
@@ -892,9 +909,6 @@ module lmus_seq #(
           slot_q[c]  <= launch_slot[c];
         end
 
-        todo_q[c] <= todo[c] & ~issued[c];
-        pending_q[c] <= (pending_q[c] | issued[c]) & ~completed[c];
-
         if (pivot_event[c]) begin
           remain_q[c] <= remain_after;
           step_q[c]   <= state_q[c] == START ? 3'd0 : step_q[c] + 3'd1;
@@ -906,13 +920,39 @@ module lmus_seq #(
         end
 
         // the previous level must be issued by step cycle 11, when the next one opens
-        if (state_q[c] == RUN && step_cycle[c] == 4'd11) begin
-          todo_q[c]  <= pairs_within(remain_q[c]);
+        if (level_open) begin
           level_q[c] <= step_q[c][0];
           first_q[c] <= 1'b0;
         end
       end
     end
+
+    // updates to issue and in flight; with none of either, nothing in the classes and no level opening, both words
+    // are zero and stay so
+    logic issue_clk;
+
+    lmus_clock_gate u_issue_gate (
+      .clk     (clk),
+      .enable  (starts[c] || |todo_q[c] || |pending_q[c] || |class_q || level_open || core_rst),
+      .scan_en (scan_en),
+      .gclk    (issue_clk)
+    );
+
+    logic [27:0] context_todo_q;
+    logic [27:0] context_pending_q;
+
+    always_ff @(posedge issue_clk) begin
+      if (core_rst) begin
+        context_todo_q    <= 28'd0;
+        context_pending_q <= 28'd0;
+      end else begin
+        context_todo_q    <= level_open ? pairs_within(remain_q[c]) : todo[c] & ~issued[c];
+        context_pending_q <= (pending_q[c] | issued[c]) & ~completed[c];
+      end
+    end
+
+    assign todo_q[c]    = context_todo_q;
+    assign pending_q[c] = context_pending_q;
 
     always_ff @(posedge clk) begin
       if (core_rst || pivot_event[c])
