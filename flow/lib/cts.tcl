@@ -40,6 +40,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 memory_hold_margin $macro_hold_margin
+crossing_hold_margin $bridge_hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 puts "clock: [expr {[llength [$block getInsts]] - $before}] cells added by hold repair in func"
 
@@ -48,6 +49,7 @@ set before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 memory_hold_margin 0
+crossing_hold_margin 0
 puts "clock: [expr {[llength [$block getInsts]] - $before}] cells added by hold repair for shift"
 # the scan enable's tree switches in test, though case analysis holds it in both modes
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

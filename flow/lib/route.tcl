@@ -18,10 +18,12 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 memory_hold_margin $macro_hold_margin
+crossing_hold_margin $bridge_hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 memory_hold_margin 0
+crossing_hold_margin 0
 # hold buffers on nets to several memories can break the slew limit once extracted, and the scan enable's tree
 # switches in test, though case analysis holds it in both modes
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

@@ -60,6 +60,25 @@ proc ungated_clock_nets {port} {
     return $reached
 }
 
+# early sinks hang on a twin of the tree buffer that they would share, fed from its input and placed on it, so that
+# they arrive as early and the registers below the buffer keep its load; on the buffer itself, five memory gates and
+# three port gates slowed one buffer's leaves by 40 ps
+proc early_branch {net} {
+    global early_branches
+    if {[info exists early_branches([$net getName])]} { return $early_branches([$net getName]) }
+    set block [ord::get_db_block]
+    set buffer [[$net getFirstOutput] getInst]
+    set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_early"]
+    set branch [odb::dbNet_create $block "[$net getName]_early"]
+    $branch setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $branch
+    $twin setLocation {*}[$buffer getLocation]
+    $twin setPlacementStatus PLACED
+    set early_branches([$net getName]) $branch
+    return $branch
+}
+
 # each memory's gate goes beside the memory's clock pin and hangs on the tree above the nearest ungated leaf buffer,
 # so the memory is clocked with the registers around it or ahead of them; hung on a leaf net, a far memory slowed that
 # leaf's registers
@@ -103,6 +122,7 @@ proc attach_macro_clocks {detached port} {
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
             set net [[[$driver getInst] findITerm A] getNet]
         }
+        set net [early_branch $net]
         $clock_pin connect $net
         $gate setLocation [expr {$px + $outside * $dbu}] $py
         $gate setPlacementStatus PLACED
@@ -190,6 +210,7 @@ proc advance_port_gates {patterns levels} {
             set net [[[$driver getInst] findITerm A] getNet]
         }
         if {$net eq [$clock_pin getNet]} continue
+        set net [early_branch $net]
         $clock_pin disconnect
         $clock_pin connect $net
         puts "clock: $name, $total port registers, on [$net getName]"
@@ -277,3 +298,11 @@ proc memory_hold_margin {margin} {
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] $pins
 }
 
+# hold on the bridge's crossing paths read up to 24 ps worse once extracted than either estimate, more than at any other
+# register, so hold repair keeps that much in hand on the paths between the two clocks alone
+proc crossing_hold_margin {margin} {
+    foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+        set_clock_uncertainty -hold [expr {$::crossing_hold_uncertainty + $margin}] -from [get_clocks $from] \
+            -to [get_clocks $to]
+    }
+}

@@ -115,13 +115,16 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 # setup repair at the clock-tree and routing stages keeps the 3 ps that extraction took from the global-route
 # estimate at the worst of the paths within 60 ps, and at 800 MHz the specification's +40 ps at SS above that
 set setup_margin [dict get {lmus 43 lmus_1g 3} $grade]
-# hold repair keeps what extraction took from either estimate at 99.9% of the registers within 30 ps, the AXI port's
-# registers apart, whose few endpoints beyond it the eco stage repairs on the extraction; the memories, whose long
-# write-data nets both estimates make too slow, keep 22 ps more
+# hold repair keeps what extraction took from either estimate at 99.9% of the registers within 30 ps, the AXI bridge's
+# crossing apart; the memories, whose long write-data nets both estimates make too slow, keep 22 ps more
 set hold_margin 10
 set macro_hold_margin 22
 # the constraints' hold uncertainty, to which the memories' margin is added
 set hold_uncertainty 8
+# the paths between the two clocks keep the 24 ps that extraction took from the estimates at the bridge's registers,
+# 14 ps added to the constraints' 33 ps of crossing uncertainty beside the 10 ps that every register keeps
+set crossing_hold_uncertainty 33
+set bridge_hold_margin 14
 
 # routing
 # percent of the slew and load limits kept in hand for extraction
