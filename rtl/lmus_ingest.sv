@@ -222,7 +222,16 @@ module lmus_ingest (
   end
 
   // half flags
-  always_ff @(posedge clk) begin
+  logic flags_clk;
+
+  lmus_clock_gate u_flags_gate (
+    .clk     (clk),
+    .enable  (header_take || header_done || core_rst),
+    .scan_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     if (core_rst) begin
       half_valid_q    <= 16'd0;
       half_complete_q <= 16'd0;

@@ -136,11 +136,24 @@ module lmus_seq #(
   logic [3:0]  table_wstrb_q;
   logic [31:0] table_word [16];
 
+  // the address, data and strobes are read only in the cycle after a write request, so they load with it alone
+  logic request_clk;
+
+  lmus_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (pt_we || core_rst),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (core_rst)
       table_we_q <= 1'b0;
     else
       table_we_q <= pt_we;
+  end
+
+  always_ff @(posedge request_clk) begin
     table_addr_q  <= pt_addr;
     table_wdata_q <= pt_wdata;
     table_wstrb_q <= pt_wstrb;
