@@ -204,3 +204,143 @@ without need. Each finding came with the figures that show it.
      - No change. The mutant stays listed with the proofs of release 1.0, which ``make signoff`` runs again on the
        changed RTL.
      - ``make mutant-proof`` and ``make mutant-equivalence`` with their bad mutants
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read against its sign-off reports and its list of open items before the 1 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - Four clock gates of the pivot unit's scale buffers for position 7 clock no register. Synthesis removed the
+       registers, which nothing reads, and kept every instantiated gate.
+     - minor
+     - The RTL keeps no scaled entry for position 7, which is never the row of an update, so the gate is not there.
+       The clock-gating report fails on a gate that clocks no register or memory.
+     - ``make clock-gating``, and ``make test-clock-gating-empty`` (a twin of a lane's operand gate that clocks
+       nothing must fail it); the release 1.1 netlist fails it with these four gates (runs/17-grade-1g-closure.rst)
+   * - R4-2
+     - Hold at FF was met by +2.9 ps on the AXI bridge's read data into ``clk_cfg``, the endpoints with the largest gap
+       between estimate and extraction.
+     - moderate
+     - Hold repair at the clock-tree and routing stages keeps the measured 24 ps on every path between the two clocks,
+       in both grades (specification, Margins).
+     - FF hold at the crossing in each grade's record (runs/17-grade-1g-closure.rst, the release record); sign-off
+       hold in both modes
+   * - R4-3
+     - ``clk_core`` skew at SS was 67.7 ps of 80 with the memories and the early-clocked input registers counted, and
+       no budget said how much of it the early groups take.
+     - moderate
+     - The specification's Clock tree section gives the skew budget: the tree builder's bound, the memories and the
+       port registers' gates a level ahead, each on a twin of the tree buffer so that the buffer's leaves keep their
+       load.
+     - ``make clock-tree-final`` in both grades (insertion, skew, memories), and its bad inputs
+   * - R4-4
+     - The sequencer's lane-issue registers (280 flops, 0.36 mW at 1 GHz) took a clock in every cycle, and the
+       1 GHz grade missed its power goal outside the memories by 0.18 mW.
+     - serious at 1 GHz
+     - ``class_q`` and ``issued_q`` load through one gate, ``todo_q`` and ``pending_q`` through one gate per context,
+       each enabled whenever the words could change; with the enable low every word is zero and stays so.
+     - every bench run on RTL and netlists; sign-off goal ``power_outside_macros_mw``; ``make mutant-proof`` and
+       ``make mutant-equivalence`` on the changed RTL, with their bad mutants
+   * - R4-5
+     - The limiting path of release 1.1 is one product in synthesis's own structure.
+     - minor
+     - Answered by the review of the 1 GHz plan below: products stay ``*`` in the RTL, built by synthesis for each
+       grade's period; the hand-built structure of the plan was measured and was slower and larger.
+     - runs/17-grade-1g-closure.rst; specification, Products
+
+Review of the 1 GHz plan
+------------------------
+
+The plan for the 1 GHz grade (a radix-4 product module with a carry-save tree and a prefix adder for every product, and
+a carry-save form of the lanes' five-term sums) was reviewed by a reviewer who had only the requirements, the plan and
+the repository, before the RTL changed. The reviewer checked the plan's scheme with bit-level models, exhaustively for
+small widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The release 1.1 RTL already meets 1 GHz after repair (+22.2 ps at SS routed), every product path met before
+       repair (+8.6 to +19.2 ps), and the plan named no failing check.
+     - serious
+     - The RTL changes only for a failing check: the power goal outside the memories (R4-4) and R4-1.
+     - runs/16-grade-1g-release-1.1-rtl.rst, the sign-off of that run
+   * - P2
+     - Rows of ``A`` or ``2A`` on ``A_WIDTH + 1`` bits and a constant of ``-sum 2^(A_WIDTH+2j)`` are wrong for an
+       unsigned ``A``: 60 of 144 small cases, and 166294 x 116105 gives 19,208,998,726 for 19,307,564,870.
+     - serious
+     - The trial module took an unsigned operand into one more bit before the rows and the constant.
+     - the trial's product check, exhaustive for 14 width and signedness cases and random at the design's widths
+       (runs/17-grade-1g-closure.rst); the module was not adopted
+   * - P3
+     - A digit ``111`` turned into +0 leaves an equivalent mutant (-0 gives the same sum) that no test kills.
+     - moderate
+     - Not adopted with the module; a hand-built product would take the plain form, with one negative signal for
+       the inversion and the correction bit.
+     - none, the module was not adopted
+   * - P4
+     - Mixed signed and unsigned operands make a reference ``*`` or a call site unsigned, and a product widened with a
+       size cast is zero-extended.
+     - moderate
+     - The trial's reference computed each operand's value as an integer; no call site changed.
+     - the trial's product check
+   * - P5
+     - Low product bits reach the outputs only through the rounding carry, and some operand bits never toggle in use,
+       so the top-level bench would miss a wrong constant or digit.
+     - serious
+     - A module-level check with every digit's eight triplets, all ones, the most negative squared and random operands
+       above 32 bits would be needed before adoption.
+     - none, the module was not adopted
+   * - P6
+     - The 800 MHz block had 436 cells in hand below its 55,500 ceiling; a prefix adder alone takes 60 to 141 nodes
+       a product.
+     - serious
+     - Measured first: an 18 x 18 product took 1,211 cells in the planned form and 800 as synthesis built it, both
+       at 1 GHz.
+     - runs/17-grade-1g-closure.rst
+   * - P7
+     - The 1 GHz power goal outside the memories left about 0.24 mW by scaling, before the grade's larger netlist.
+     - serious
+     - Measured first: the release 1.1 RTL drew 9.02 mW against 8.84; the lane-issue registers were gated (R4-4).
+     - sign-off goal ``power_outside_macros_mw`` of both grades
+   * - P8
+     - A structure chosen by a parameter per grade cannot reach the sign-off's bench, coverage and mutants through
+       one design description, and two forms in one design are a comparison the requirements rule out.
+     - moderate
+     - One structure for both grades: the products as written.
+     - the bench of each grade's sign-off on the same RTL
+   * - P9
+     - The surviving mutant's bounded proofs cut out the 18 products as free functions; hand-built products would put
+       them back into the solver.
+     - serious
+     - Products unchanged, so the proofs keep their cut. They run again on the RTL as changed by R4-4.
+     - ``make mutant-proof``, ``make mutant-equivalence`` and their bad mutants
+   * - P10
+     - The plan's 60 ps for recoding stood against the 240 ps measured in release 1.1, and lane 1's -84.9 ps against
+       lane 0's -2.5 ps points at synthesis, not the arithmetic.
+     - moderate
+     - Measured: without wires, at a 400 ps target, the planned form reached 592 ps and synthesis's own 513 ps. The
+       lane paths are met after placement repair in every run.
+     - runs/17-grade-1g-closure.rst
+   * - P11
+     - The carry-save form of the lanes' sums must place four +1s on the real part and two on the imaginary part,
+       and saturate on all 21 bits.
+     - moderate
+     - Not needed: the lane sums are met after repair, and their RTL is unchanged.
+     - none, the sums were not changed

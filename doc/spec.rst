@@ -4,9 +4,9 @@ Lillooet-MUS specification
 Lillooet-MUS ranks candidate uplink user groups for one component carrier of a 64-antenna cell. For each group of up
 to eight users drawn from a 16-user pool, it loads G + sigma^2 I from the stored Gram matrix of each of eight subbands,
 runs a pivoted LDL decomposition, turns every pivot into a post-cancellation rate, and returns a proportional-fair
-metric with the per-user rates and the decoding order of every subband. The block is one flat ASAP7 macro clocked at
-800 MHz, with eight 256x64 Gram banks and one 256x32 throughput table. Four instances serve the four component
-carriers of the SoC.
+metric with the per-user rates and the decoding order of every subband. The block is one flat ASAP7 macro with eight
+256x64 Gram banks and one 256x32 throughput table, in two speed grades of the same RTL, function and outline:
+``lmus`` clocked at 800 MHz and ``lmus_1g`` at 1 GHz. Four instances serve the four component carriers of the SoC.
 
 The ports, the stream and register formats, and the behaviour at resets and on contention are in the interface
 description (doc/interface.rst). This document fixes the arithmetic, the units and their schedule, the floorplan, the
@@ -161,6 +161,26 @@ the sources are uncorrelated, and their powers add along the path to the output,
 The model's test ``test_width_noise`` measures the mean square error of the final pivots against double precision over
 random well-conditioned groups and compares it with this estimate.
 
+Products
+~~~~~~~~
+
+Every product is written as ``*`` on operands of its exact width and signedness, and synthesis builds it for the
+grade's period from the timing: radix-4 digits or rows of AND gates, a tree of adders and one carry network at its end.
+Where the period leaves time it builds small forms. In release 1.1 at 800 MHz the first Newton product spent 240 ps
+recoding its operand, 650 ps in a chain of full adders and 105 ps in the last adder, and met the clock by +74.5 ps. With
+the 1 GHz constraints the same RTL gets faster forms, and every product of the elimination step meets 1 GHz within 22 to
+32 ps on the clock-tree database (runs/16-grade-1g-release-1.1-rtl.rst).
+
+A form written out in the RTL was built and measured before it was adopted: radix-4 digits of the narrower operand, each
+row's sign bit inverted with a constant row to take the inversions back, a tree of carry-save adders taking three rows
+at a time, and a Kogge-Stone adder. It was bit-exact against ``*`` for every signedness and width that was tried. For an
+18 x 18 product between registers it took 1,211 cells against synthesis's 800 at 1 GHz, and at a 400 ps target it
+reached 592 ps against 513 ps without wires; with synthesis's adder at its end it took 1,128 cells and 552 ps
+(runs/17-grade-1g-closure.rst). Nineteen such products would have cost the 800 MHz block its ceiling on placed cells
+and the 1 GHz grade power and time, and written-out products would have put the products back into the surviving
+mutant's bounded proofs, which cut them out as free functions. The products of both grades are therefore built by
+synthesis.
+
 Units
 -----
 
@@ -274,12 +294,27 @@ behind a gate. Among the ungated groups, the four stages of the pivot unit's rec
 largest groups) took a clock in every cycle while their inputs changed in about 5% of cycles. Each stage now loads
 through a gate enabled by the valid bit of the stage before it. A stage's data are read only by the next stage's load
 and, at the end, by the mantissa register's, each enabled by the valid bit that marks a fresh load, so no output changes
-(every bench run, on RTL and netlists). The largest ungated groups left are the sequencer's lane-issue registers
-(``class_q``, ``issued_q``, ``pending_q`` and ``todo_q``, 280 flops, about 0.29 mW by the report). They are left as they
-are in release 1.1, because the bounded proofs that answer the surviving mutant read that logic as written.
+(every bench run, on RTL and netlists).
 
-The power and size targets of release 1.1 are goals of the sign-off configuration. Every other target of release 1.0
-stays at its limit.
+At 1 GHz the same RTL drew 9.02 mW outside the memories against the grade's 8.84 mW, since synthesis builds larger
+logic for the shorter period (runs/16-grade-1g-release-1.1-rtl.rst). From release 1.2 on, three more groups load through
+gates, each enabled in every cycle in which its words could change:
+
+- the sequencer's lane-issue registers, 280 flops: ``class_q`` and ``issued_q`` behind one gate, enabled while a
+  context has entries to issue or the classes or issued words are not empty; ``todo_q`` and ``pending_q`` behind one
+  gate per context, enabled while the context has entries to issue or in flight, at its first step and when its next
+  level opens. With the enable low every one of these words is zero and stays so. The enables read registers and the
+  first step's event, not the pick's late outputs, which lie on the grade's limiting path.
+- the ingest's 32 half flags, which change only on a header and its completion.
+- the pool table's address, data and strobes, 40 flops, which are read only in the cycle after a write request and
+  load with it.
+
+The lane-issue gates saved 0.20 mW and the others with the smaller clock twins (Clock tree) 0.31 mW more, for 8.57 mW
+outside the memories and 37.90 mW in all at 1 GHz (runs/17-grade-1g-closure.rst).
+
+The power and size targets of release 1.1 are goals of the 800 MHz block's sign-off configuration, and the 1 GHz
+grade's are locked limits of its own: the same energy per group, so 42.5 mW in all and 8.84 mW outside the memories.
+Every other target of release 1.0 stays at its limit in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -417,10 +452,37 @@ other ``LANES`` (``make lanes-range`` elaborates 1 to 4 lanes and expects exactl
 Clocks, resets and test
 -----------------------
 
-``clk_core`` runs at 1.25 ns. ``clk_cfg`` runs at 2.5 ns from the same source, rising with every second ``clk_core``
-edge. The constraints create both on their pins with aligned edges and no clock groups, so every path between them is
-timed as a synchronous path of 1.25 ns. The pins may differ by up to 25 ps (doc/interface.rst), which the constraints add
+``clk_core`` runs at 1.25 ns in ``lmus`` and at 1.0 ns in ``lmus_1g``. ``clk_cfg`` runs at twice that period from the
+same source, rising with every second ``clk_core`` edge. The constraints create both on their pins with aligned edges
+and no clock groups, so every path between them is timed as a synchronous path of one ``clk_core`` period. The pins may differ by up to 25 ps (doc/interface.rst), which the constraints add
 to the locked uncertainty between the two clocks, for setup and hold alike. Scan shift runs both clocks at 10 ns.
+
+The grade is a setting of the constraints and of the flow, not of the RTL. The functional constraints take the
+``clk_core`` period from the environment (``LMUS_CORE_PERIOD_PS``, which the Makefile's ``GRADE`` and each grade's
+sign-off configuration set) and derive the rest from it: ``clk_cfg`` at twice the period, the Gram stream's budget at
+40% of the ``clk_core`` period, the command and result budgets and the core scan ports at half of it, and the AXI
+port's at half the ``clk_cfg`` period. The hand-off constraints of each grade are written with its numbers. In the flow
+the grades differ in the setup margin (Margins) and in nothing else, and each has its own build folder
+(``build/flow`` and ``build/flow_1g``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``, ``clk_cfg``
+     - Gram stream
+     - command, result, core scan
+     - AXI4-Lite, scan chain 15
+   * - ``lmus``
+     - 1.25 ns, 2.5 ns
+     - 500 ps
+     - 625 ps
+     - 1.25 ns
+   * - ``lmus_1g``
+     - 1.0 ns, 2.0 ns
+     - 400 ps
+     - 500 ps
+     - 1.0 ns
 
 Only the AXI bridge and the ``STATUS`` and ``RESULTS`` registers cross between the domains. The bridge's request and
 acknowledge are each held until the other side has seen them, and a signal from ``clk_core`` to ``clk_cfg`` is held for
@@ -521,14 +583,27 @@ of wire. A buffered tree over the 9,935 registers needs four or five levels of b
 corner, plus a clock gate of about 60 ps and the wire, so the expected insertion is near 300 ps, inside the 350 ps
 limit. The nine memories' clock gates are taken off before the build, since the builder would give them a tree of their
 own clocked well ahead of the registers. Each gate is then placed beside its memory's clock pin, sized to ``ICGx8DC``
-(the pin takes 25 fF, on which the x1 gate gave a 380 ps slew), and hung on the tree one level above the nearest
-ungated leaf buffer. The memories' inputs need 50 ps of hold and have about 290 ps of setup slack at SS, so a memory
+(the pin takes 25 fF, on which the x1 gate gave a 380 ps slew), and hung one level above the nearest ungated leaf
+buffer, on a twin of the tree buffer there. The memories' inputs need 50 ps of hold and have about 290 ps of setup slack at SS, so a memory
 clocked a level ahead of the registers around it trades setup that it does not need for hold that it does. The gates
 of the stream and command input registers (``u_ingest``'s two entry gates and header gate, ``u_seq``'s command gate)
 hang a level higher as well. Those registers sit at the far end of the tree, behind their gates, 30 to 40 ps after the
-mean arrival that the input delays count from, and their hold took several buffers a bit. A double-spacing rule
-applies to the root nets. The kit's width table allows no double width on M2 to M7, and
-the router drops a double-width rule as a whole, so the rule is spacing only.
+mean arrival that the input delays count from, and their hold took several buffers a bit. Each early sink hangs on a
+twin of the tree buffer that it would otherwise share: a buffer of the smallest clock size, fed from that buffer's
+input and placed on it. Hung on the buffer itself, five memory gates and three port gates loaded one buffer to 85 fF and
+made its leaves 40 ps late, and the skew with the memories reached 83 ps (runs/17-grade-1g-closure.rst). A
+double-spacing rule applies to the root nets. The kit's width table allows no double width on M2 to M7, and the router
+drops a double-width rule as a whole, so the rule is spacing only.
+
+The skew limit of 80 ps covers every register and memory clock pin of ``clk_core`` at SS and FF, and is spent as
+follows. The tree builder balances the ungated and gated registers within its bound of 60 ps, and reaches about 25 ps
+by its own count. The port registers' gates hang a level higher, which puts their registers 20 to 35 ps before the
+mean arrival, close to the mean that the input delays count from. The memories hang a level ahead of their nearest
+leaf, between 40 ps before and 25 ps after the mean, because their 50 ps of hold matter more than the setup that they
+have spare. The latest registers lie 10 to 35 ps after the mean, so the spread stays near 70 ps in the worst case and
+leaves about 10 ps for routing. Both grades stay inside the limit
+(``make clock-tree-final``): at SS the layouts of the 1.2 flow give 54.6 ps among the registers and 69.2 ps with the
+memories at 800 MHz, and 44.9 ps and 56.1 ps at 1 GHz (runs/17-grade-1g-closure.rst, run 5).
 
 ``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
 ``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the
@@ -552,8 +627,11 @@ extracted slack lay 0.8 ps above the placement estimate and 0.4 ps above the glo
 them the 99.9th percentile was 9.2 ps, so both stages repair hold to 10 ps over the 8 ps uncertainty, and the ECO stage
 repairs the few endpoints beyond that on the extraction with 5 ps in hand. The memories' long write-data nets are
 slower in both estimates than once extracted, and their inputs within 60 ps of zero lost up to 33.5 ps, so they keep
-22 ps more, 32 ps in all. At SS the smallest hold slack was 22 ps estimated and 25 ps extracted, so the fast corner
-sets every hold margin. Setup is repaired to 43 ps: the specification's +40 ps at SS and the 2.6 ps that extraction
-took from the global-route estimate at the 99.9th percentile of the endpoints within 60 ps. Hold repair pads only the
-endpoints that miss their margin.
+22 ps more, 32 ps in all. From release 1.2 on, the paths between the two clocks keep the 24 ps of the bridge's registers
+at both stages too: the flow raises the hold uncertainty between ``clk_core`` and ``clk_cfg`` from 33 to 47 ps while it
+repairs hold, so with the 10 ps that every register keeps they have 24 ps in hand, in both grades. At SS the smallest
+hold slack was 22 ps estimated and 25 ps extracted, so the fast corner sets every hold margin. In ``lmus`` setup is
+repaired to 43 ps: the specification's +40 ps at SS and the 2.6 ps that extraction took from the global-route estimate
+at the 99.9th percentile of the endpoints within 60 ps. ``lmus_1g`` has no setup target above zero, so it keeps the
+3 ps alone. Hold repair pads only the endpoints that miss their margin.
 

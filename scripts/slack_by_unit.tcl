@@ -16,11 +16,12 @@ proc unit_of {name} {
     return top
 }
 
-# register name without its bit index and the synthesis suffix, for the step's stages
+# register name without its bit index, the synthesis suffix and the indices of generate blocks, for the step's stages
 proc register_of {name} {
     regsub {\$.*$} $name {} name
     regsub {\[\d+\]$} $name {} name
     regsub {\[\d+\]$} $name {} name
+    regsub -all {\[\d+\]} $name {[*]} name
     return $name
 }
 
@@ -67,7 +68,7 @@ puts ""
 puts [format "%-48s %8s %8s %10s" register failing near "worst ps"]
 foreach key [lsort [dict keys $registers]] {
     lassign [dict get $registers $key] failing near worst
-    if {$worst < 2 * $near_ps && [regexp {^(u_pivot|g_lane\[0\]|u_regfile)} $key]} {
+    if {[regexp {^(u_pivot|g_lane|u_regfile|u_seq)} $key]} {
         puts [format "%-48s %8d %8d %10.1f" $key $failing $near $worst]
     }
 }
