@@ -60,15 +60,16 @@ proc ungated_clock_nets {port} {
     return $reached
 }
 
-# early sinks hang on a small twin of the tree buffer that they would share, fed from its input and placed on it, so
-# that they arrive nearly as early and the registers below the buffer keep its load; on the buffer itself, five memory
-# gates and three port gates slowed one buffer's leaves by 40 ps, and a twin of the buffer's own size cost 0.06 mW
+# early sinks hang on a twin of the tree buffer that they would share, fed from its input and placed on it, so that
+# the registers below the buffer keep its load; on the buffer itself, five memory gates and three port gates slowed one
+# buffer's leaves by 40 ps
 proc early_branch {net} {
     global early_branches
     if {[info exists early_branches([$net getName])]} { return $early_branches([$net getName]) }
     set block [ord::get_db_block]
     set buffer [[$net getFirstOutput] getInst]
-    set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+    set master [$buffer getMaster]
+    if {$::early_twin ne "copy"} { set master [[ord::get_db] findMaster $::early_twin] }
     set twin [odb::dbInst_create $block $master "[$buffer getName]_early"]
     set branch [odb::dbNet_create $block "[$net getName]_early"]
     $branch setSigType CLOCK

@@ -111,6 +111,10 @@ set memory_clock_levels_ahead 1
 set early_port_inputs {gram_* cmd_* res_ready}
 set port_gate_levels_ahead 1
 set crossing_registers {u_axil.*}
+# the early sinks' twin buffers: at 800 MHz a copy of the buffer that they would share, which clocks them as early as it
+# and kept 400 hold buffers off the port and memory inputs; at 1 GHz the smallest clock buffer, which saved about
+# 0.06 mW of clock power, the grade's binding target
+set early_twin [dict get {lmus copy lmus_1g BUFx4_ASAP7_75t_L} $grade]
 set clock_delay_cell BUFx2_ASAP7_75t_L
 # setup repair at the clock-tree and routing stages keeps the 3 ps that extraction took from the global-route
 # estimate at the worst of the paths within 60 ps, and at 800 MHz the specification's +40 ps at SS above that
