@@ -5,7 +5,10 @@ The plan of the block was reviewed before design work, by reviewers who had only
 second time by reading the plan against the requirements. Each finding below came with a failing case. The
 specification carries every fix. The last column names the test or run that covers the finding. Every one of them
 passed in the release 1.0 build (runs/06-release-1.0.rst) and, where continuous integration runs it, passes there. The
-findings of the review of release 1.0 are answered in release 1.1.
+findings of the review of release 1.0 are answered in release 1.1, and those of the review of release 1.1 in release
+1.2, whose release run passed every test that the last column names for them (the clock-gating report and its bad
+input ran on that run's databases, outside it). The findings of the 1 GHz plan were settled by the measurements of
+runs/17-grade-1g-closure.rst, as their rows say.
 
 First review
 ------------
@@ -233,8 +236,8 @@ Release 1.1 was read against its sign-off reports and its list of open items bef
      - moderate
      - Hold repair at the clock-tree and routing stages keeps the measured 24 ps on every path between the two clocks,
        in both grades (specification, Margins).
-     - FF hold at the crossing in each grade's record (runs/17-grade-1g-closure.rst, the release record); sign-off
-       hold in both modes
+     - FF hold at the crossing in each grade's release run, +19.5 ps at 800 MHz and +21.1 ps at 1 GHz
+       (runs/18-release-1.2.rst); sign-off hold in both modes
    * - R4-3
      - ``clk_core`` skew at SS was 67.7 ps of 80 with the memories and the early-clocked input registers counted, and
        no budget said how much of it the early groups take.
@@ -242,7 +245,8 @@ Release 1.1 was read against its sign-off reports and its list of open items bef
      - The specification's Clock tree section gives the skew budget: the tree builder's bound, the memories and the
        port registers' gates a level ahead, each on a twin of the tree buffer so that the buffer's leaves keep their
        load.
-     - ``make clock-tree-final`` in both grades (insertion, skew, memories), and its bad inputs
+     - ``make clock-tree-final`` in both grades (insertion, skew, memories), and its bad inputs; at SS 63.3 ps at
+       800 MHz and 56.1 ps at 1 GHz, memories included (runs/18-release-1.2.rst)
    * - R4-4
      - The sequencer's lane-issue registers (280 flops, 0.36 mW at 1 GHz) took a clock in every cycle, and the
        1 GHz grade missed its power goal outside the memories by 0.18 mW.

@@ -21,12 +21,12 @@ Ports
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 800 MHz (``lmus``) or 1 GHz (``lmus_1g``)
    * - ``clk_cfg``
      - in
      - 1
      -
-     - configuration clock, 400 MHz, divided from the source of ``clk_core``
+     - configuration clock, half the ``clk_core`` rate (400 or 500 MHz), divided from the source of ``clk_core``
    * - ``rst_core_n``
      - in
      - 1

@@ -274,7 +274,9 @@ would add about 3,000 cells and no throughput that the target asks for, so ``LAN
 port buffers, the clock tree and about 3,700 hold buffers, most of them on scan-chain hops, for about 58,800 placed cells
 and 9,135 um2 of cell area (runs/03-second-layout.rst). Release 1.1 stitches the chains again in the clock tree's order
 and sets its hold margins from measurement (Margins), and places 1,355 hold buffers, 55,064 cells and 8,907 um2
-(runs/15-release-1.1.rst).
+(runs/15-release-1.1.rst). Release 1.2 places 55,400 cells and 8,905 um2 at 800 MHz, with 1,626 hold buffers, the 24 ps
+that the crossing keeps and the new clock gates among them, and 56,787 cells and 9,066 um2 at 1 GHz, whose synthesis
+builds about 1,800 more cells of faster logic (runs/17-grade-1g-closure.rst and runs/18-release-1.2.rst).
 
 Power
 ~~~~~
@@ -442,7 +444,8 @@ and the previous level's updates are all issued by cycle 11.
 
 A subband of eight users takes about 38 cycles of loading and eight steps of 16 cycles. With two contexts in flight the
 workload run measures 640 cycles per group of eight users over eight subbands, against the target of at most 704, about
-570 groups per 0.5 ms slot (``FIGURE group_cycles``). The lanes carry 56 updates per subband, 28 issue cycles on two
+570 groups per 0.5 ms slot at 800 MHz (``FIGURE group_cycles``). The cycle counts are the same in both grades, so at
+1 GHz the 640 cycles give about 780 groups per slot. The lanes carry 56 updates per subband, 28 issue cycles on two
 lanes, so their spare slots take the background updates of both contexts.
 
 One lane would issue the seven entries of a pivot column in cycles 1 to 7, and the last would leave the lane at cycle
@@ -462,7 +465,8 @@ The grade is a setting of the constraints and of the flow, not of the RTL. The f
 sign-off configuration set) and derive the rest from it: ``clk_cfg`` at twice the period, the Gram stream's budget at
 40% of the ``clk_core`` period, the command and result budgets and the core scan ports at half of it, and the AXI
 port's at half the ``clk_cfg`` period. The hand-off constraints of each grade are written with its numbers. In the flow
-the grades differ in the setup margin (Margins) and in nothing else, and each has its own build folder
+the grades differ in the setup margin (Margins) and in the size of the early sinks' twin buffers (Clock tree), and
+each has its own build folder
 (``build/flow`` and ``build/flow_1g``).
 
 .. list-table::
@@ -597,13 +601,15 @@ drops a double-width rule as a whole, so the rule is spacing only.
 
 The skew limit of 80 ps covers every register and memory clock pin of ``clk_core`` at SS and FF, and is spent as
 follows. The tree builder balances the ungated and gated registers within its bound of 60 ps, and reaches about 25 ps
-by its own count. The port registers' gates hang a level higher, which puts their registers 20 to 35 ps before the
+by its own count. The port registers' gates hang a level higher, which puts their registers about 30 ps before the
 mean arrival, close to the mean that the input delays count from. The memories hang a level ahead of their nearest
-leaf, between 40 ps before and 25 ps after the mean, because their 50 ps of hold matter more than the setup that they
-have spare. The latest registers lie 10 to 35 ps after the mean, so the spread stays near 70 ps in the worst case and
-leaves about 10 ps for routing. Both grades stay inside the limit
-(``make clock-tree-final``): at SS the layouts of the 1.2 flow give 54.6 ps among the registers and 69.2 ps with the
-memories at 800 MHz, and 44.9 ps and 56.1 ps at 1 GHz (runs/17-grade-1g-closure.rst, run 5).
+leaf, between 55 ps before and 25 ps after the mean, because their 50 ps of hold matter more than the setup that they
+have spare. At 800 MHz the twins copy the tree buffer, which kept 400 hold buffers off the port and memory inputs of
+a block that must stay under its cell ceiling; at 1 GHz they are the smallest clock buffer, which clocks the early
+sinks later but saved about 0.06 mW of clock power where power binds (runs/17-grade-1g-closure.rst). The latest registers lie 10 to 15 ps after the mean, so the spread stays near 65 ps in the worst
+case and leaves about 15 ps for routing. Both grades stay inside the limit (``make clock-tree-final`` on the release
+layouts, runs/18-release-1.2.rst): at SS 44.2 ps among the registers and 63.3 ps with the memories at 800 MHz, and
+44.9 ps and 56.1 ps at 1 GHz.
 
 ``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
 ``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the

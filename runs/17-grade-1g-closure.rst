@@ -51,10 +51,16 @@ the grade was ``signoff run signoff/lmus_1g.toml``, whole or with ``--only power
      - skew fixed; the twins, each the size of its buffer, cost 0.06 mW of clock power
    * - 5
      - twins of the smallest clock buffer; the ingest's half flags and the pool table's write request behind gates
-     - see below
-     - see below
-     - see below
-     - see below
+     - +57.7, +4.8, 57.3 ps
+     - +24.9, +7.0, 47.1 ps
+     - 8.57 mW (``--only``; whole sign-off of the record run: the same)
+     - 1 GHz met every goal; the 800 MHz block placed 55,592 cells, over its 55,500 (record run below)
+   * - 6
+     - the twins' size by grade: a copy of the tree buffer at 800 MHz, the smallest clock buffer at 1 GHz
+     - +60.6, +2.0, 46.4 ps
+     - as run 5
+     - as run 5
+     - 55,400 placed cells at 800 MHz; both grades met every goal in the record run of e29f392
 
 Power outside the memories
 --------------------------
@@ -85,6 +91,47 @@ from the gates hung after the build. In run 4 each early sink hangs on a twin of
 fed from that buffer's input and placed on it. At 800 MHz the skew at SS fell to 47.4 ps among the registers and
 75.4 ps with the memories, and the insertion to 258.8 ps; at 1 GHz to 62.9 ps. The twins, each as large as its
 buffer, raised the clock power by 0.06 mW, and run 5 builds them from the smallest clock buffer.
+
+Cells at 800 MHz
+----------------
+
+A first whole ``--record`` run, of c7d2e03 with run 5's flow, failed the 800 MHz block's goal: 55,592 placed cells
+against 55,500. ``make breakdown`` against release 1.1 rebuilt from 4071410 (55,064 cells, the release figure again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.1
+     - run 5
+     - run 6
+   * - hold buffers: functional / ports / scan hops
+     - 688 / 628 / 39
+     - 1,025 / 957 / 46
+     - 786 / 800 / 40
+   * - timing repair
+     - 5,278
+     - 4,774
+     - 5,162
+   * - clock buffers and gates
+     - 542 and 453
+     - 550 and 454
+     - 550 and 454
+   * - synthesized logic
+     - 47,031
+     - 47,381
+     - 47,205
+   * - placed cells
+     - 55,064
+     - 55,592
+     - 55,400
+
+The smallest twins clock the port registers and the memories later than the tree buffer that they copy, and hold
+repair paid for it on the input paths and at the memories' inputs: 673 hold buffers more than release 1.1. A twin of
+the buffer's own size clocks them as early as that buffer and took 402 of them back (run 6). At 1 GHz, where the
+power goal binds and the cell count does not, the smallest twins stay. The 800 MHz block keeps 100 cells in hand. The
+271 hold buffers that it still places above release 1.1 were not traced further: the crossing's 24 ps and the
+registers behind the new gates are the changes that can add them.
 
 Hold at the crossing
 --------------------

@@ -171,6 +171,56 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - 1 edge, 1 track
      - 0 (59 of 294 windows)
      - 8,907 um2, 56.8%
+   * - `1 GHz grade, release 1.1 RTL <16-grade-1g-release-1.1-rtl.rst>`_
+     - 79bbaa1 RTL, 1941003 flow
+     - GDS at 1 GHz from an empty build folder, whole sign-off of ``lmus_1g``: FAIL on the power goal outside the
+       memories and the record
+     - +35.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,057 um2, 57.4%
+   * - `1 GHz grade closure <17-grade-1g-closure.rst>`_
+     - df7d74f to e29f392
+     - five development runs to the final database of both grades, sign-offs of ``lmus_1g`` whole and with ``--only``;
+       the last: every judged check and goal passed in both grades
+     - 800 MHz +60.6, 1 GHz +24.9 (flow)
+     - 0
+     - 800 MHz +2.0, 1 GHz +7.0 (flow)
+     - not recorded
+     - not run
+     - 8,905 and 9,066 um2
+   * - `release 1.2, first record run <18-release-1.2.rst>`_
+     - c7d2e03
+     - GDS and views of both grades from a clean checkout, whole sign-off with ``--record``: ``lmus`` FAIL on its
+       goal of placed cells (55,592); stopped before ``lmus_1g``'s sign-off ended
+     - +74.9 (``lmus``)
+     - 0
+     - +7.2 (``lmus``)
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 8,942 um2, 57.0%
+   * - `release 1.2, record run <18-release-1.2.rst>`_
+     - e29f392
+     - GDS and views of both grades from a clean checkout, whole sign-off with ``--record``: SIGNOFF PASS for
+       ``lmus`` and ``lmus_1g``
+     - +74.6 and +35.4
+     - 0
+     - +5.3 and +8.4
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 8,905 um2, 56.8%; 9,066 um2, 57.4%
+   * - `release 1.2 <18-release-1.2.rst>`_
+     - 90e3730
+     - GDS and views of both grades from a clean checkout, whole sign-off of each with ``--release``: SIGNOFF PASS,
+       29 passed with the record in each; every own check passed
+     - +74.6 and +35.4
+     - 0
+     - +5.3 and +8.4
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 8,905 um2, 56.8%; 9,066 um2, 57.4%
 
 RTL freeze
 ----------
@@ -179,4 +229,7 @@ The RTL is frozen at commit 948edfe. It last changed at 914b635, for the two fin
 part-select write that the check's reader took wrongly, and assertions that judged before the first reset). From here
 on, an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and coverage
 runs in continuous integration. The one change since is the elaboration stop for ``LANES`` outside 2 to 3 (849a009),
-which adds no logic: synthesis gives the same netlist.
+which adds no logic: synthesis gives the same netlist. Release 1.1 changed it for the memory and reciprocal clock gates,
+and release 1.2 for the clock gates of the lane-issue registers, the ingest's half flags and the pool table's write
+request, and for the pivot unit's position 7 (runs/17-grade-1g-closure.rst), each with its reason in its commit
+message.
