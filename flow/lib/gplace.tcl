@@ -9,6 +9,8 @@ global_placement -density $place_density
 scan_stitch_chains
 global_connect
 global_placement -density $place_density -timing_driven
+source $::env(DESIGN_DIR)/spares.tcl
+global_connect
 detailed_placement
 
 write_db $build/gplace.odb

@@ -18,6 +18,7 @@ UNITS = [
     ("ingest", "ingest", ("u_ingest.",), 0x59a14f),
     ("rate", "rate", ("u_rate.",), 0xedc948),
     ("axil", "AXI", ("u_axil.",), 0x9c755f),
+    ("spare", "spare cells", ("spare_",), 0x101010),
 ]
 REST_COLOUR = 0xd4d4d4
 REST_TEXT = "clock tree, buffers, rest"

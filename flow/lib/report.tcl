@@ -32,7 +32,10 @@ if {$stage ne "place"} {
         set arrivals {}
         foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
             if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-            lappend arrivals [get_property $pin arrival_max_rise]
+            set arrival [get_property $pin arrival_max_rise]
+            # an unused spare flop sits behind a clock gate that is held off, so no edge reaches it
+            if {(![string is double -strict $arrival] || $arrival < -1e30) && [string match ${spare_prefix}_* [get_full_name [get_cells -of_objects $pin]]]} continue
+            lappend arrivals $arrival
         }
         set arrivals [lsort -real $arrivals]
         append line [format " %s_insertion %.1f %s_skew %.1f" $clock [lindex $arrivals end] $clock \

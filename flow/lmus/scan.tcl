@@ -7,6 +7,11 @@ proc scan_twin {master_name} {
     return ""
 }
 
+# a chained flop: every scan flop but the spare cells, which stay out of the chains until an ECO uses them
+proc scan_flop {inst} {
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match ${::spare_prefix}_* [$inst getName]]}
+}
+
 # every DFFHQN becomes its SDFH twin, with SE on scan_en and SI open until stitching
 # the twin has two more pins, so the instance is made anew under the same name
 proc scan_swap_flops {} {
@@ -90,7 +95,7 @@ proc scan_stitch_chains {} {
     set block [ord::get_db_block]
     set flops [dict create clk_core {} clk_cfg {}]
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![scan_flop $inst]} continue
         set root [clock_root [$inst findITerm CLK]]
         if {![dict exists $flops $root]} { error "scan: [$inst getName] is clocked from '$root'" }
         lassign [$inst getLocation] x y
@@ -138,6 +143,7 @@ proc scan_clock_fanout {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
+        if {[string match ${::spare_prefix}_* [$inst getName]]} continue
         if {[string match SDFH* $master] && $pin eq "CLK"} {
             lappend flops $inst
             continue
@@ -229,7 +235,7 @@ proc scan_restitch_by_leaf {} {
     set successors [dict create]
     set flop_count 0
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![scan_flop $inst]} continue
         incr flop_count
         set net [[$inst findITerm SI] getNet]
         for {set depth 0} {$depth < 32} {incr depth} {
@@ -309,7 +315,7 @@ proc scan_restitch_by_leaf {} {
     # every scan input and scan_out path off its old net, then on in the new order
     set touched {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![scan_flop $inst]} continue
         set input [$inst findITerm SI]
         lappend touched [[$input getNet] getName]
         $input disconnect

@@ -96,6 +96,30 @@ set slice_pitch 1.62
 set slice_rows_per_entry 2
 set loader_room 8.0
 
+# spare cells for metal-only changes, placed after global placement
+set spare_prefix spare
+set spare_sites 60
+# sites among each control unit's registers, and how many of them hold a clk_core flop group
+set spare_unit_sites 6
+set spare_unit_flop_sites 3
+set spare_gates {INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1}
+set spare_tie TIELOx1
+set spare_clock_gate ICGx1
+set spare_flop SDFHx1
+set spare_flops_per_gate 8
+set spare_core_flop_sites 24
+set spare_cfg_flop_sites 4
+# the fix that the spares are sized for, in any control unit
+set spare_fix_gates 60
+set spare_fix_flops 10
+set spare_units {u_axil u_seq u_rate u_ingest u_loader u_pivot}
+set spare_grid 2.7
+# a site needs this many cells in the 8.1 um square around it after global placement
+set spare_min_cells 40
+# clear of the macro halos and the slice band by this much, and of the core's edge
+set spare_keepout 1.0
+set spare_edge 1.5
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
