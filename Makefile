@@ -153,8 +153,8 @@ views: hand-off-views final
 
 # every stage of both grades from a clean checkout, each grade's sign-off and layout checks, then the checks of the
 # RTL and of the checks themselves, which the grades share
-GRADE_CHECKS ?= reset-xcheck-netlist slvt-share slice-check scan-shift clock-tree clock-tree-final test-clock-tree-memories \
-    integration-trial
+GRADE_CHECKS ?= reset-xcheck-netlist slvt-share slice-check spare-check scan-shift clock-tree clock-tree-final \
+    test-clock-tree-memories integration-trial
 SHARED_CHECKS ?= reset-xcheck memory-gating step-length lanes-range test-checks test-integration-trial mutant-proof \
     test-mutant-proof mutant-equivalence test-mutant-equivalence
 SIGNOFF_FLAGS ?=
@@ -227,19 +227,29 @@ model-test:
 function:
 	signoff run signoff/lmus.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# everything that continuous integration runs, each step counted, none skipped after a failure
+# everything that continuous integration runs, each step counted, none skipped after a failure: the 800 MHz block
+# through global placement with every step, then the 1 GHz grade's placement with its own checks and early sign-off
 CI_STEPS := model-test function ci-flow test-ci-checks equivalence early test-check-floorplan reset-xcheck step-length lanes-range test-checks \
     memory-gating rate-check test-rate-check
-CI_LAYOUT_CHECKS := slvt-share slice-check reset-xcheck-netlist scan-shift
+CI_LAYOUT_CHECKS := slvt-share slice-check spare-check reset-xcheck-netlist scan-shift
+CI_GRADE_STEPS := ci-flow early spare-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS) $(CI_LAYOUT_CHECKS); do \
 	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step SLVT_INPUT=$(BUILD)/gplace/gplace.def \
-	            SLICE_DEF=$(BUILD)/gplace/gplace.def SCAN_NETLIST=$(BUILD)/gplace/gplace.v; then \
+	    if $(MAKE) --no-print-directory $$step SLVT_INPUT=$(BUILD)/gplace/gplace.def SLICE_DEF=$(BUILD)/gplace/gplace.def \
+	            SPARE_DEF=$(BUILD)/gplace/gplace.def SCAN_NETLIST=$(BUILD)/gplace/gplace.v; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	for step in $(CI_GRADE_STEPS); do \
+	    echo "ci: $$step of lmus_1g"; \
+	    if $(MAKE) --no-print-directory $$step GRADE=lmus_1g SPARE_DEF=build/flow_1g/gplace/gplace.def; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step of lmus_1g FAILED"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

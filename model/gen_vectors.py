@@ -401,8 +401,9 @@ Test vectors
 
 The folders listed below hold the testbench's cases. The others hold the bad inputs that the project's own checks must
 catch (``turned_macro``, ``xcheck_no_reset``, ``step_long``, ``slvt_heavy``, ``slice_moved``, ``clock_skewed``,
-``memory_clock_late``, ``memory_gate_late``, ``scan_gated``, ``pin_table``, ``renamed_lef_pin`` and ``breakdown``),
-each made by the generator or the files in its folder and run by the Makefile's ``test-*`` targets.
+``memory_clock_late``, ``memory_gate_late``, ``scan_gated``, ``pin_table``, ``renamed_lef_pin``, ``breakdown``,
+``gate_no_register``, ``spare_taken`` and ``spare_missing``), each made by the generator or the files in its folder and
+run by the Makefile's ``test-*`` targets. The two spare cases are written from the placed layout of the build.
 
 Each testbench folder holds one case, written by ``model/gen_vectors.py`` from the reference model
 (``model/lmus_model.py``) with a fixed seed. All files hold hexadecimal numbers, one per line, for ``$readmemh``.

@@ -39,6 +39,8 @@ set rules {
     fill                "fill cells"                          {}                      {^FILLER}
     taps                "well taps"                           {^TAP_TAPCELL_ROW}      {^TAPCELL}
     taps                "row-end taps"                        {^PHY_EDGE_ROW}         {^TAPCELL}
+    "spare cells"       "spare flops and their clock gates"   {^spare_\d+_}           {^(SDFH|ICG)}
+    "spare cells"       "spare gates and their tie cells"     {^spare_\d+_}           {}
     "tie cells"         "tie cells"                           {}                      {^TIE(HI|LO)x}
     "clock gates"       "clock gates"                         {}                      {^ICGx}
     "port buffers"      "input buffers"                       {^input\d+$}            {}
@@ -267,8 +269,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the clock port behind a register, through buffers, inverters and clock gates
+proc clock_port {inst} {
+    set net [input_net $inst CLK]
+    for {set guard 0} {$net ne "NULL" && $guard < 100} {incr guard} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        if {[lindex $driver 0] eq "port"} { return [lindex $driver 1] }
+        set object [lindex $driver 1]
+        set net [input_net $object [expr {[string match ICG* [[$object getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    return ""
+}
+
 # hold buffer chains, from the cell before the first buffer to the pins after the last
 set hold_cause [dict create]
+set hold_end [dict create]
 set scan_from_port 0
 set scan_with_logic 0
 foreach inst [$block getInsts] {
@@ -319,6 +335,22 @@ foreach inst [$block getInsts] {
             incr scan_ends
         }
     }
+    # where the chain ends: a memory, the registers of a unit on one clock, an output port or unnamed logic
+    set end_kinds {}
+    foreach end $ends {
+        lassign $end type object pin
+        if {$type eq "port" || [regexp {^output\d+$} [$object getName]]} {
+            lappend end_kinds "output ports"
+        } elseif {[string match fakeram* [[$object getMaster] getName]]} {
+            lappend end_kinds "memory inputs"
+        } elseif {[is_register [[$object getMaster] getName]] && $pin ne "SI"} {
+            lappend end_kinds "[unit_of [plain $object]] on [clock_port $object]"
+        } elseif {$pin ne "SI"} {
+            lappend end_kinds "unnamed logic"
+        }
+    }
+    set end_kind [expr {"memory inputs" in $end_kinds ? "memory inputs"
+                        : [llength $end_kinds] ? [lindex [lsort $end_kinds] 0] : "scan inputs"}]
     if {$scan_ends} {
         set cause "scan hops"
         if {$start_port} { incr scan_from_port [llength $members] }
@@ -328,7 +360,10 @@ foreach inst [$block getInsts] {
     } else {
         set cause functional
     }
-    foreach member $members { dict set hold_cause $member $cause }
+    foreach member $members {
+        dict set hold_cause $member $cause
+        dict set hold_end $member $end_kind
+    }
 }
 
 # the stage that first holds each hold buffer
@@ -366,6 +401,7 @@ set ungated [dict create]
 set registers 0
 foreach inst [$block getInsts] {
     if {![is_register [[$inst getMaster] getName]]} continue
+    if {[lindex [dict get $kind_of_inst [plain $inst]] 0] eq "spare cells"} continue
     incr registers
     set net [input_net $inst CLK]
     set source "no clock net"
@@ -429,6 +465,15 @@ foreach key [lsort [dict keys $hold_rows]] {
 }
 close $handle
 
+set handle [open [file join $out_dir hold_buffer_ends.tsv] w]
+puts $handle "cause\tend\tcells"
+set end_rows [dict create]
+dict for {name cause} $hold_cause { dict incr end_rows [list $cause [dict get $hold_end $name]] }
+foreach key [lsort [dict keys $end_rows]] {
+    puts $handle [format "%s\t%s\t%d" {*}$key [dict get $end_rows $key]]
+}
+close $handle
+
 set handle [open [file join $out_dir hold_buffer_cells.tsv] w]
 puts $handle "instance\tcause\tstage"
 foreach name [lsort -dictionary [dict keys $hold_cause]] {
@@ -464,6 +509,9 @@ lappend lines [format "placed cells %d, %.3f um2 (memories, taps and fill apart)
 set causes [dict create]
 dict for {name cause} $hold_cause { dict incr causes $cause }
 lappend lines "hold buffers by cause: [join [lmap {cause count} $causes {format {%s %d} $cause $count}] {, }]"
+foreach key [lsort [dict keys $end_rows]] {
+    lappend lines [format "hold buffers, %s, %s: %d" {*}$key [dict get $end_rows $key]]
+}
 lappend lines "scan-hop hold buffers on chains from a port $scan_from_port,\
     on chains that also feed logic $scan_with_logic"
 if {[llength $stage_names]} {

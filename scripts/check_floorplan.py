@@ -13,7 +13,7 @@ SETTINGS = """
 source {setup}
 set names {{design_top platform_dir cell_lefs macro_lefs start_utilization die_aspect macro_halo east_strip
            bank_cell bank_name_pattern table_cell tap_cell signal_layers pin_corner_reach core_chains cfg_chains
-           synchronizer_first_stage scan_out_buffer}}
+           synchronizer_first_stage scan_out_buffer spare_prefix}}
 puts [join [lmap name $names {{ list $name [set $name] }}] "\\n"]
 """
 
@@ -316,6 +316,14 @@ def check_chains(report, design, masters, settings):
 
     chains = int(settings["core_chains"]) + int(settings["cfg_chains"])
     flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+
+    # an unused spare flop stays out of the chains, its scan input still on its site's tie cell
+    def unused_spare(name):
+        net = pins_of[name].get("SI")
+        return plain(name).startswith(settings["spare_prefix"] + "_") and net is not None and any(
+            pin == "L" and components.get(instance, ("",))[0].startswith("TIELO") for instance, pin in nets_of[net])
+    spares = {n for n in flops if unused_spare(n)}
+    flops -= spares
     seen = set()
     problems = []
     for chain in range(chains):
@@ -349,7 +357,7 @@ def check_chains(report, design, masters, settings):
         problems.append(f"{missing} of {len(flops)} scan flops in no chain")
     report.item("scan_chains", not problems,
                 f"{chains} chains through {len(seen)} flops, 0 to {int(settings['core_chains']) - 1} on clk_core, "
-                f"the rest on clk_cfg" if not problems else "; ".join(problems[:4]))
+                f"the rest on clk_cfg, {len(spares)} unused spare flops out of them" if not problems else "; ".join(problems[:4]))
 
 
 def check_layers(report, design, settings):

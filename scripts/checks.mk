@@ -13,6 +13,8 @@ FINAL_DEF ?= $(BUILD)/final/lmus.def
 FINAL_DB ?= $(BUILD)/final/lmus.odb
 PLACED_DB ?= $(BUILD)/place/place.odb
 SLICE_SITES ?= $(BUILD)/floorplan/slices.tsv
+SPARE_SITES ?= $(BUILD)/gplace/spares.tsv
+SPARE_DEF ?= $(FINAL_DEF)
 SLICE_DEF ?= $(FINAL_DEF)
 SLVT_INPUT ?= $(FINAL_DEF)
 CLOCK_TREE_DB ?= $(BUILD)/cts/cts.odb
@@ -21,13 +23,15 @@ DESIGN_SETUP ?= flow/lmus/setup.tcl
 SLVT_LIMIT_PCT := 28
 STEP_LIMIT_CYCLES := 16
 SLICE_LIMIT_UM := 1.0
+# the specification's reach of the spare cells (Spare cells)
+SPARE_LIMITS := SPARE_SITE_REACH_UM=75 SPARE_CFG_REACH_UM=50 SPARE_FIX_REACH_UM=70 SPARE_FIX_WORST_UM=100
 
 .PHONY: checks test-checks reset-xcheck reset-xcheck-netlist test-reset-xcheck step-length test-step-length \
-        slvt-share test-slvt-share slice-check test-slice-check clock-tree clock-tree-final clock-tree-trial test-clock-tree \
+        slvt-share test-slvt-share slice-check test-slice-check spare-check test-spare-check clock-tree clock-tree-final clock-tree-trial test-clock-tree \
         scan-shift test-scan-shift lanes-range pin-table test-pin-table test-clock-tree-memories memory-gating test-memory-gating
 
-checks: reset-xcheck reset-xcheck-netlist memory-gating step-length lanes-range slvt-share slice-check scan-shift clock-tree clock-tree-final
-test-checks: test-reset-xcheck test-memory-gating test-step-length test-slvt-share test-slice-check test-scan-shift test-clock-tree \
+checks: reset-xcheck reset-xcheck-netlist memory-gating step-length lanes-range slvt-share slice-check spare-check scan-shift clock-tree clock-tree-final
+test-checks: test-reset-xcheck test-memory-gating test-step-length test-slvt-share test-slice-check test-spare-check test-scan-shift test-clock-tree \
              test-pin-table
 
 $(CELL_MODELS) &: scripts/cell_models.tcl
@@ -125,6 +129,30 @@ test-slice-check:
 	-tclsh scripts/slice_check.tcl tests/cases/slice_moved/slices.tsv tests/cases/slice_moved/slice_moved.def \
 	    $(SLICE_LIMIT_UM) > $(CHECKS)/slice_check_bad.log
 	$(call expect_fail,$(CHECKS)/slice_check_bad.log,slice-check)
+
+# spare cells by kind, unused, where the flow placed them and within reach of every control unit
+spare-check:
+	@mkdir -p $(CHECKS)
+	DESIGN_SETUP=$(DESIGN_SETUP) SPARE_DEF=$(SPARE_DEF) SPARE_SITES=$(SPARE_SITES) $(SPARE_LIMITS) \
+	    $(PNR_RUN) scripts/spare_check.tcl > $(CHECKS)/spare_check.log 2>&1 || true
+	@grep -v '^read \|^\[INFO\|^generated-by' $(CHECKS)/spare_check.log
+	@grep -q '^spare-check: PASS' $(CHECKS)/spare_check.log || (echo "spare-check: no PASS line"; exit 1)
+
+# the check must fail on a spare input that a functional net took, and on a kind missing near the AXI port
+SPARE_BASE_DEF ?= $(BUILD)/gplace/gplace.def
+test-spare-check:
+	@mkdir -p $(CHECKS)/spare_bad
+	python3 tests/cases/spare_taken/generate.py $(SPARE_BASE_DEF) $(CHECKS)/spare_bad/taken.def
+	-DESIGN_SETUP=$(DESIGN_SETUP) SPARE_DEF=$(CHECKS)/spare_bad/taken.def SPARE_SITES=$(BUILD)/gplace/spares.tsv \
+	    $(SPARE_LIMITS) $(PNR_RUN) scripts/spare_check.tcl > $(CHECKS)/spare_bad/taken.log 2>&1
+	grep -q '^spare-check: MISS, spare_00_nand2_0 (A is on' $(CHECKS)/spare_bad/taken.log
+	python3 tests/cases/spare_missing/generate.py $(SPARE_BASE_DEF) $(BUILD)/gplace/spares.tsv \
+	    $(CHECKS)/spare_bad/missing.def $(CHECKS)/spare_bad/missing.tsv
+	-DESIGN_SETUP=$(DESIGN_SETUP) SPARE_DEF=$(CHECKS)/spare_bad/missing.def SPARE_SITES=$(CHECKS)/spare_bad/missing.tsv \
+	    $(SPARE_LIMITS) $(PNR_RUN) scripts/spare_check.tcl > $(CHECKS)/spare_bad/missing.log 2>&1
+	grep -q '^spare-check: MISS, u_axil: a fix finds its 6 XNOR2x1' $(CHECKS)/spare_bad/missing.log
+	$(call expect_fail,$(CHECKS)/spare_bad/taken.log,spare-check)
+	$(call expect_fail,$(CHECKS)/spare_bad/missing.log,spare-check)
 
 # clock tree insertion, skew and the latency of the two clocks at the bridge, one corner a session
 CLOCK_TREE_ENV = DESIGN_SETUP=$(DESIGN_SETUP) INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 BRIDGE_PATTERN='u_axil.*' MEMORY_COUNT=9

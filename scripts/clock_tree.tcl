@@ -67,7 +67,9 @@ proc latencies {clock} {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match fakeram* $master]} continue
         set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} { fail "no arrival at [get_full_name $pin]" }
+        # an unused spare flop sits behind a clock gate that is held off, so no edge reaches it
+        if {(![string is double -strict $arrival] || $arrival < -1e30) && [string match ${::spare_prefix}_* [get_full_name $pin]]} continue
+        if {![string is double -strict $arrival] || $arrival < -1e30} { fail "no arrival at [get_full_name $pin]" }
         lappend result [list [get_full_name $pin] $arrival]
     }
     return $result

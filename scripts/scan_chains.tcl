@@ -15,9 +15,27 @@ read_verilog $netlist
 link_design $design_top
 set block [ord::get_db_block]
 set masters [lmap inst [$block getInsts] { [$inst getMaster] getName }]
-set flops [lsearch -all -inline -glob $masters SDFH*]
 set plain [lsearch -all -inline -regexp $masters {^(DFF|SDFL)}]
-puts "scan-chains: read $netlist, [llength $masters] instances, [llength $flops] scan flops"
+
+# an unused spare flop stays out of the chains, its scan input still on its site's tie cell
+proc unused_spare {inst} {
+    if {![string match ${::spare_prefix}_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}
+}
+set flops {}
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[unused_spare $inst]} {
+        incr spares
+    } else {
+        lappend flops $inst
+    }
+}
+puts "scan-chains: read $netlist, [llength $masters] instances, [llength $flops] scan flops and $spares unused spare flops"
 if {[llength $plain]} { fail "[llength $plain] flops are not rising-edge scan flops ([lsort -unique $plain])" }
 
 # the port behind a clock pin, through buffers and clock gates
@@ -133,4 +151,4 @@ foreach item $traced {
 close $handle
 
 if {$misses} { fail "$misses of $chains chains differ from the plan" }
-puts "scan-chains: PASS, $chains chains, [llength $flops] flops, lengths in $lengths_path"
+puts "scan-chains: PASS, $chains chains, [llength $flops] flops, $spares unused spare flops out of them, lengths in $lengths_path"
