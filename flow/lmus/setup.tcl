@@ -101,7 +101,7 @@ set spare_prefix spare
 set spare_sites 60
 # sites among each control unit's registers, and how many of them hold a clk_core flop group
 set spare_unit_sites 6
-set spare_unit_flop_sites 3
+set spare_unit_flop_sites 4
 set spare_gates {INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1}
 set spare_tie TIELOx1
 set spare_clock_gate ICGx1
