@@ -8,7 +8,8 @@ passed in the release 1.0 build (runs/06-release-1.0.rst) and, where continuous 
 findings of the review of release 1.0 are answered in release 1.1, and those of the review of release 1.1 in release
 1.2, whose release run passed every test that the last column names for them (the clock-gating report and its bad
 input ran on that run's databases, outside it). The findings of the 1 GHz plan were settled by the measurements of
-runs/17-grade-1g-closure.rst, as their rows say.
+runs/17-grade-1g-closure.rst, as their rows say. The findings of the review of release 1.2 and of the spare plan are answered in release
+1.3, as their rows say.
 
 First review
 ------------
@@ -348,3 +349,101 @@ small widths.
      - moderate
      - Not needed: the lane sums are met after repair, and their RTL is unchanged.
      - none, the sums were not changed
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read against its run records and its specification before the spare cells of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The 800 MHz block placed 271 hold buffers more than release 1.1, and runs/17-grade-1g-closure.rst did not
+       trace them by cause.
+     - moderate
+     - ``make breakdown`` now sorts every hold buffer chain by where it ends (a memory, the registers of a unit on
+       one clock, an output port or unnamed logic). Against release 1.1 the memory inputs and the bridge's
+       ``clk_core`` registers take the growth, the ports fewer. Both follow from release 1.2's choices (memories a
+       level ahead on twin buffers, the crossing's 24 ps), so the flow was not changed.
+     - ``make breakdown`` on the release 1.1 and 1.3 databases (runs/19-release-1.3.rst)
+   * - R5-2
+     - Continuous integration built only the 800 MHz flow, so a change that breaks the 1 GHz grade's placement,
+       constraints or spares lands unseen.
+     - moderate
+     - CI also takes ``lmus_1g`` through global placement with its flow checks, ``signoff run --early`` and the spare
+       check.
+     - ``make ci`` (``CI_GRADE_STEPS``)
+   * - R5-3
+     - The specification gave the surviving mutant's bounded proofs as a reason to keep the products built by
+       synthesis, so a verification script decided the design.
+     - minor
+     - The Products section keeps the measured cells and delay as the reasons and drops that one.
+     - doc/spec.rst, Products
+
+Review of the spare plan
+------------------------
+
+The plan for the spare cells of release 1.3 (Spare cells in the specification) was reviewed by a reviewer who had only
+the requirements and the plan, before the flow changed. The reviewer repeated the plan's site selection on the
+floorplan's geometry with a script of its own. The plan reviewed had 48 sites of ten gates, 27 groups of four flops and
+663 cells, with keep-outs of 4 um around the macro halos and the slice band and limits of 30 um and 40 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The keep-outs left no candidate between the slice band and the banks, so a loader register at (78, 102) found
+       its sixth site about 55 um away and an ingest register in the 8.9 um wide east strip about 71 um away, against
+       40 um. The 180 um2 per site was cell area, not the 249 um2 that the candidates cover per site.
+     - serious
+     - Keep-outs cut to 1 um, sites among logic only (40 cells in 8.1 um), six sites among each control unit's own
+       registers before the fill, 60 sites. Limits derived from the candidates' area with the edge, corner and strip
+       cases: 70 um for 95% of a unit's registers, 100 um for any, 75 um from any core site.
+     - ``make spare-check`` on the final layout of each grade (runs/19-release-1.3.rst)
+   * - S2
+     - The netlist after global placement carries spare flops that nothing reads; the equivalence job refuses unread
+       registers by default, and the floorplan check's chain item counts every scan flop.
+     - serious
+     - The equivalence run on the placed netlist with the spares was seen to pass (EQUIVALENT, the spares dropped as
+       unread), so the job is unchanged. The chain item and the scan check leave out a spare flop only while its scan
+       input is on its tie cell.
+     - ``make equivalence`` and ``make check-floorplan`` in CI
+   * - S3
+     - A fix that uses spare flops either leaves them out of the chains, where a name-based exemption hides them, or
+       splices them in, which changes a chain's length.
+     - moderate
+     - The scan checks exempt a spare flop by its connection (scan input on a tie cell), and the clock-tree check and
+       stage reports only while no clock reaches it. A used spare counts as a chain member; the fix's configuration
+       states its chain lengths.
+     - ``make scan-shift`` and ``make clock-tree-final``; the bad inputs of the spare check
+   * - S4
+     - One XNOR a site: a 10-bit counter needs ten, so it takes ten sites and reaches 30 to 35 um, not the stated
+       23 um.
+     - moderate
+     - An XOR2 beside the XNOR2 in every site (12 a fix). The plan states that a fix heavy in one kind reaches
+       farther, and the check judges a fix of the stated mix.
+     - ``make spare-check``
+   * - S5
+     - The plan had no measure of routing room to the spares.
+     - moderate
+     - Not answered in this release beyond placement: the sites lie among placed logic outside the channels, and both
+       grades route with no overflow and no violation. A rehearsed metal-only fix was not run.
+     - open (README)
+   * - S6
+     - The spares take 97 um2, not 89, and a clock gate draws about 1.4 uW at 1 GHz, not 1 uW.
+     - minor
+     - Figures corrected for the final population (159 um2; 1.4 uW a gate).
+     - doc/spec.rst, Spare cells

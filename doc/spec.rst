@@ -177,9 +177,7 @@ at a time, and a Kogge-Stone adder. It was bit-exact against ``*`` for every sig
 18 x 18 product between registers it took 1,211 cells against synthesis's 800 at 1 GHz, and at a 400 ps target it
 reached 592 ps against 513 ps without wires; with synthesis's adder at its end it took 1,128 cells and 552 ps
 (runs/17-grade-1g-closure.rst). Nineteen such products would have cost the 800 MHz block its ceiling on placed cells
-and the 1 GHz grade power and time, and written-out products would have put the products back into the surviving
-mutant's bounded proofs, which cut them out as free functions. The products of both grades are therefore built by
-synthesis.
+and the 1 GHz grade power and time, so the products of both grades are built by synthesis.
 
 Units
 -----
@@ -557,6 +555,109 @@ slices.
 Pins: the Gram stream on the east edge, the command on the west half of the north edge, the result on its east half, the
 AXI4-Lite port on the south edge, and clocks, resets and scan within 20 um of the southwest corner. Signals route on M2
 to M7. Taps stand every 25 um, inside the kit's 30 um rule.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both grades carry spare cells, so that a functional fix found after the masks are made can be done by
+a change of the metal and via layers alone. The spares are a layout feature. The RTL and the constraints do not change,
+and the flow places them after global placement (``flow/lmus/spares.tcl``).
+
+A metal-only fix of control logic reconnects cells that are already placed. The population is sized for a fix of
+about ten flops and sixty gates in any control unit (the AXI bridge and registers, the sequencer, the rate unit and
+metric, the ingest and loader control, the pivot control). Such logic maps onto inverters, two-input NAND and NOR
+gates, AND-OR-invert gates and compares, with a buffer now and then to repair a long new net. The spares stand in
+sites. Each site holds one set of gates and one tie cell, and some hold a group of flops behind a clock gate of their
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells (``_ASAP7_75t_L``)
+     - sites
+     - cells in all
+   * - gates
+     - 2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``, 1 ``OAI21x1``, 1 ``XOR2x1``, 1 ``XNOR2x1``
+     - 60
+     - 660
+   * - tie
+     - 1 ``TIELOx1``
+     - 60
+     - 60
+   * - ``clk_core`` flops
+     - 1 ``ICGx1``, 8 ``SDFHx1``
+     - 24
+     - 216
+   * - ``clk_cfg`` flops
+     - 1 ``ICGx1``, 8 ``SDFHx1``
+     - 4
+     - 36
+   * - all
+     -
+     -
+     - 972
+
+Six sites give the sixty gates of a fix (12 inverters, 6 buffers, 12 NAND, 12 NOR, 12 AND-OR-invert, 6 XOR and 6
+XNOR), and two flop groups its ten flops and six more. A fix with more of one kind, such as a counter that needs an XOR
+or XNOR for every bit, takes more sites and reaches farther. The population is 972 cells, 1.75% of the 55,500 placed
+cells that the function takes at 800 MHz, inside the usual 1 to 2%, and 159 um2, about 1.8% of the cell area.
+
+Sites are found by query after the timing-driven global placement. Candidates lie on a 2.7 um grid over the core where
+the 8.1 um square around the point holds at least 40 placed cells, at least 1.5 um inside the core's edge, and at
+least 1 um outside every macro halo and the band of the sliced registers. The rows between the banks lie inside their
+halos and get no spares. The slice band gets none either, because its rows are full of fixed registers, and a fix of
+the sliced datapath is not a fix of control logic. The candidates cover about 11,000 um2. Each control unit first
+takes six sites among the candidates beside its own registers: the one nearest the median of its registers, then each
+time the one farthest, in x plus y, from every site already taken. Four of each unit's six carry a ``clk_core`` flop
+group, so every clock gate of the spares stands among registers, where the tree has leaves close by. Then 24 more
+sites of gates alone are taken in the same way over all candidates. With six of the flop groups on those farthest
+sites, the 800 MHz tree took about 40 buffers and 0.2 mW more (runs/19-release-1.3.rst). The four ``clk_cfg`` groups stand at the sites beside the ``clk_cfg`` registers, which all belong
+to the AXI bridge and its reset synchronizer: the site nearest their median first, then each time the one farthest from
+those taken.
+
+At 60 sites over 11,000 um2, each site stands for about 180 um2, and the six sites of a fix lie within about 23 um of
+a register inside the logic, in x plus y, since a diamond of that radius covers 6 x 180 um2. At a straight edge of the
+logic only half the diamond counts, so the radius grows to about 33 um, and at a corner to 46 um. Registers above and
+below the bank stack and in the east strip see only a strip of candidates, and their fix must reach past the 40 um of
+the two bank columns. The plan therefore holds each unit to two figures, measured from every register of the unit: the
+distance within which a whole fix finds every kind, which must not exceed 70 um for 95% of the unit's registers and
+100 um for any. From any core site outside the macros the nearest spare of each kind must lie within 75 um, and from
+any ``clk_cfg`` register the nearest ``clk_cfg`` flop within 50 um. A new net of 100 um on M4 or M5 adds about 50 ps at
+SS with a ``BUFx2`` driving it, which a fix of control logic can afford at either grade.
+
+At a site the gates and the tie cell stand side by side in the nearest row, a ``clk_core`` flop group in the row above
+and a ``clk_cfg`` group in the row below, each on the nearest free stretch of up to nine rows, beside the taps. The
+spares are fixed there (``FIRM``), so later legalization places the other cells around them and no stage moves them.
+The gates and the tie cell, with its net, are marked ``dont_touch``, so repair neither resizes, removes nor buffers
+them. The flops and their clock gates stay free, because the tree builder must connect their clock pins and stops on a
+``dont_touch`` sink.
+
+Every input of a site's spares is tied low by the site's one ``TIELOx1`` (21 gate pins, and 26 for each flop group
+within a few um), and every output is open. A fix cuts a spare's inputs off the tie net and wires them where it needs.
+Each flop group's clock gate is a sink of the tree like the design's own gates, so the tree builder balances its flops
+with the rest and buffers its gated net like any other. With its enable and test enable tied low the gate's output
+stays low, so an unused flop sees no clock edge and draws leakage alone. Timing therefore finds no clock at the unused
+flops, and the flow's reports and the clock-tree check leave out a spare flop only when no clock reaches it. The
+gate's own clock pin takes 2.3 fF, about 1.4 uW at 1 GHz with its internal power (TT, from the Liberty view), so the
+28 gates draw about 0.04 mW with their wire. A fix takes flops by connecting their gate's enable (the fix's enable, or
+a high level from a spare inverter on the tie net for a free-running flop), so the clock tree keeps its cells and
+sinks. The unused gates leak about 10 nW a site at TT.
+
+The spare flops stay out of the scan chains. Unused, they hold no state that a test reads, and in a chain they would
+lengthen one chain and need hold padding on their hops. ``SDFH`` keeps a scan input, so a fix that uses a flop can
+splice it into a chain by metal as well. The scan checks (``make scan-shift`` and the chains item of the floorplan
+check) leave out a spare flop only while its scan input is still on its tie cell. A used one then counts as a chain
+member, and the fix's own configuration states the chain lengths that it makes.
+
+``make spare-check`` reads a layout with its LEFs and judges the spares. It counts them by cell against the plan
+(972), requires each exactly where the spare step placed it (``spares.tsv`` of the global placement stage), every input
+on its site's tie net, every output open, nothing else on a tie net, each flop's clock behind its own group's gate
+through the tree builder's buffers alone, and each gate's clock traced back to the clock port that the plan names. It
+then reports, and holds to the limits above, the distance from any core site to the nearest spare of each kind and each
+unit's figures for a whole fix. It runs in ``make signoff`` on the final layout of each grade and in continuous
+integration on the placed layout of each grade. The cell goal of ``lmus`` rises by the 972 spares, to 56,472 placed
+cells.
 
 Power grid
 ~~~~~~~~~~
