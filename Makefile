@@ -177,7 +177,8 @@ $(BUILD)/gplace/checks_%.log: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
 	@mv $@.new $@
 ci-flow: $(foreach mode,$(MODES),$(BUILD)/gplace/checks_$(mode).log) check-floorplan
 
-# those checks must catch a constraint that matches nothing and an input left without a delay
+# those checks must catch a constraint that matches nothing, an input left without a delay and a register left
+# without a clock among the spare flops
 BAD_SDC := $(BUILD)/test/bad_constraints
 test-ci-checks: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
 	python3 tests/cases/bad_constraints/generate.py constraints/func.sdc $(BAD_SDC)
@@ -187,7 +188,10 @@ test-ci-checks: $(BUILD)/gplace/gplace.odb flow/lib/checks.tcl
 	! STAGE_DIR=$(BAD_SDC) PREVIOUS_DB=$< MODE=func CHECK_SDC=$(BAD_SDC)/unconstrained.sdc $(PNR_RUN) flow/lib/checks.tcl \
 	    > $(BAD_SDC)/unconstrained.log 2>&1
 	grep -q "^checks: .*check_setup in func" $(BAD_SDC)/unconstrained.log
-	@echo "the flow's checks catch both broken constraints"
+	! STAGE_DIR=$(BAD_SDC) PREVIOUS_DB=$< MODE=func CHECK_SDC=$(BAD_SDC)/unclocked.sdc $(PNR_RUN) flow/lib/checks.tcl \
+	    > $(BAD_SDC)/unclocked.log 2>&1
+	grep -q "^checks: .*check_setup in func" $(BAD_SDC)/unclocked.log
+	@echo "the flow's checks catch all three broken constraints"
 
 # equivalence of the last netlist of that flow with the RTL
 equivalence: $(BUILD)/gplace/gplace.odb

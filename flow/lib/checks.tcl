@@ -8,8 +8,21 @@ set failures {}
 set mode $::env(MODE)
 read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [dict get $mode_sdc $mode]}]
 with_output_to_variable report { check_setup -verbose }
-if {[string trim $report] ne ""} {
-    puts $report
+# unused spare flops sit behind clock gates that are held off, so their clock pins are the only unclocked ones allowed
+set kept {}
+set spares 0
+foreach line [split $report \n] {
+    if {[regexp "^\\s+${spare_prefix}_\\d+_\\w+_flop_\\d+/CLK\$" $line]} {
+        incr spares
+    } else {
+        lappend kept $line
+    }
+}
+set unclocked "Warning: There are $spares unclocked register/latch pins."
+set kept [lmap line $kept { if {$spares && [string trim $line] eq $unclocked} continue; set line }]
+if {$spares} { puts "checks: $spares clock pins of spare flops unclocked behind their held-off gates" }
+if {[string trim [join $kept \n]] ne ""} {
+    puts [join $kept \n]
     lappend failures "check_setup in $mode"
 }
 

@@ -98,6 +98,8 @@ proc mean_arrival {clock corner} {
         with_output_to_variable report [list report_arrival -scene $corner -digits 6 $pin]
         set at [string first $head $report]
         if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            # an unused spare flop sits behind a clock gate that is held off, so no edge reaches it
+            if {[string match ${::spare_prefix}_* [get_full_name $cell]]} continue
             error "view_sdc: no arrival of $clock at [get_full_name $pin] in $corner"
         }
         set early_total [expr {$early_total + $early}]

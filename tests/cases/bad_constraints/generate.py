@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write two broken copies of the functional constraints for the flow's own checks to catch."""
+"""Write three broken copies of the functional constraints for the flow's own checks to catch."""
 
 import argparse
 import pathlib
@@ -23,6 +23,10 @@ def main():
     if len(lines) != len(text.splitlines()) - 2:
         raise SystemExit("bad_constraints: the two Gram input delays were not found")
     (arguments.out / "unconstrained.sdc").write_text("".join(lines))
+
+    # a functional register's clock held constant, so it is unclocked beside the spare flops, which are let through
+    unclocked = text + "set_case_analysis 0 [get_pins {u_cfg_reset.sync_q$_DFF_P_/CLK}]\n"
+    (arguments.out / "unclocked.sdc").write_text(unclocked)
 
 
 if __name__ == "__main__":
