@@ -13,6 +13,8 @@ CLOCK_PATH = re.compile(r"^(BUF|INV|CKINV|HB)")
 GATE = re.compile(r"^ICG")
 MEMORY = re.compile(r"^fakeram")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+# spare cells of metal-only changes: their gates are held off, and nothing reads their flops
+SPARE = re.compile(r"^spare_\d+_")
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*(?:\[\d+\])?)|(\d*'[bhdBHD][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 
 
@@ -249,7 +251,11 @@ def main():
         gates = {}
         registers = {}
         memories = {}
+        spares = 0
         for name, (master, pins) in sorted(netlist.cells.items()):
+            if SPARE.match(name):
+                spares += 1
+                continue
             if GATE.match(master):
                 parent, root = trace_clock(netlist, name, "CLK")
                 clock = toggles(activity, f"{name}.CLK")
@@ -366,7 +372,7 @@ def main():
     print(text, end="")
     total = coverage[-1]
     print(f"clock-gating: PASS, {len(gates)} clock gates, {total[2]} of {total[1]} registers gated "
-          f"({100.0 * total[2] / total[1]:.2f}%)")
+          f"({100.0 * total[2] / total[1]:.2f}%), {spares} spare cells left out")
     return 0
 
 

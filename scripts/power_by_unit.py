@@ -22,6 +22,9 @@ TOLERANCE = 1e-3
 def group_of(name, master):
     if MEMORY.match(master):
         return "memories"
+    # a spare clock gate is held off, so its output carries no clock and the sign-off counts it as logic
+    if GATE.match(master) and re.match(r"spare_\d+_", name):
+        return "combinational"
     if GATE.match(master) or re.match(r"(clkbuf_|clkload\d|clk_cfg_delay\d)", name):
         return "clock tree and clock gates"
     if REGISTER.match(master):
