@@ -274,7 +274,9 @@ and 9,135 um2 of cell area (runs/03-second-layout.rst). Release 1.1 stitches the
 and sets its hold margins from measurement (Margins), and places 1,355 hold buffers, 55,064 cells and 8,907 um2
 (runs/15-release-1.1.rst). Release 1.2 places 55,400 cells and 8,905 um2 at 800 MHz, with 1,626 hold buffers, the 24 ps
 that the crossing keeps and the new clock gates among them, and 56,787 cells and 9,066 um2 at 1 GHz, whose synthesis
-builds about 1,800 more cells of faster logic (runs/17-grade-1g-closure.rst and runs/18-release-1.2.rst).
+builds about 1,800 more cells of faster logic (runs/17-grade-1g-closure.rst and runs/18-release-1.2.rst). Release 1.3 adds
+the 972 spare cells (Spare cells) and places 55,841 cells and 9,072 um2 at 800 MHz, with 1,219 hold buffers, and
+58,167 cells and 9,268 um2 at 1 GHz (runs/19-release-1.3.rst).
 
 Power
 ~~~~~
@@ -709,8 +711,8 @@ have spare. At 800 MHz the twins copy the tree buffer, which kept 400 hold buffe
 a block that must stay under its cell ceiling; at 1 GHz they are the smallest clock buffer, which clocks the early
 sinks later but saved about 0.06 mW of clock power where power binds (runs/17-grade-1g-closure.rst). The latest registers lie 10 to 15 ps after the mean, so the spread stays near 65 ps in the worst
 case and leaves about 15 ps for routing. Both grades stay inside the limit (``make clock-tree-final`` on the release
-layouts, runs/18-release-1.2.rst): at SS 44.2 ps among the registers and 63.3 ps with the memories at 800 MHz, and
-44.9 ps and 56.1 ps at 1 GHz.
+layouts, runs/19-release-1.3.rst, with the spare clock gates among the sinks): at SS 54.6 ps among the registers and
+with the memories at 800 MHz, and 29.4 ps and 34.6 ps at 1 GHz.
 
 ``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
 ``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the

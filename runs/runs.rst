@@ -221,6 +221,45 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - not recorded
      - 0 (59 of 294 windows)
      - 8,905 um2, 56.8%; 9,066 um2, 57.4%
+   * - `spare cells, development <19-release-1.3.rst>`_
+     - c2b2e1e to 597206b
+     - four development runs to the final database (the first population of 663 spares, then 972 with the flop
+       groups on fill sites and among the units' registers), sign-off of ``lmus`` with ``--only logic,timing,power``,
+       of ``lmus_1g`` whole: every judged check passed
+     - 800 MHz +88.3, 1 GHz +30.9 (sign-off)
+     - 0
+     - 800 MHz +3.4, 1 GHz +1.4 (sign-off)
+     - not recorded
+     - 0 (59 of 294 windows, ``lmus_1g``)
+     - 9,072 and 9,268 um2 (last run)
+   * - `release 1.3, first record run <19-release-1.3.rst>`_
+     - cc541a6
+     - GDS of both grades from a clean checkout; stopped at the hand-off constraints (no clock arrival at the unused
+       spare flops), before sign-off
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - not run
+     - 9,072 and 9,268 um2
+   * - `release 1.3, record run <19-release-1.3.rst>`_
+     - 9502cc0
+     - GDS and views of both grades, whole sign-off with ``--record``: SIGNOFF PASS for ``lmus`` and ``lmus_1g``
+     - +81.1 and +31.6
+     - 0
+     - +5.4 and +8.6
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,072 um2, 57.4%; 9,268 um2, 58.2%
+   * - `release 1.3 <19-release-1.3.rst>`_
+     - 3b31b0a
+     - @RELROW@
+     - +81.1 and +31.6
+     - 0
+     - +5.4 and +8.6
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,072 um2, 57.4%; 9,268 um2, 58.2%
 
 RTL freeze
 ----------
