@@ -129,16 +129,71 @@ Both runs used clean clones with the folder of locked limits and the locked test
   sign-off: SIGNOFF PASS for ``lmus`` and for ``lmus_1g``, 28 passed each with the record not applicable. Its rows of
   ``runs/signoff.csv`` and its layout pictures are commit 3b31b0a.
 - Release run: a fresh clone of 3b31b0a ran ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in an empty build
-  folder. @RELEASE@
+  folder. It rebuilt every stage of both grades, ran the whole sign-off of each
+  under the release bars with the checks of that grade's layout, the spare check and the integration trial on its
+  views among them, and then the checks of the RTL and of the checks themselves. It gave SIGNOFF PASS for both grades,
+  29 passed each with the record among them, and every own check passed with its bad input caught. The run exited 0
+  after 77 minutes of wall time.
 
 .. code-block:: text
 
-@CODE@
+   lmus     PASS  lock, placement, size, structure, bench, design, grid, crossings, coverage, equiv, macros, parasitics,
+                  electrical, corners, slack, lvs, rtl, gatesim, mutants, drc, exceptions, constrained, clocks, sdc,
+                  power, routing, ir, goals, record
+            N/A   frozen, rebuilt, antenna, levels, faults
+            SIGNOFF PASS lmus: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   lmus_1g  PASS  the same 29 checks
+            SIGNOFF PASS lmus_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ~~~~~~~~~~
 
-@OWN@
+In each grade the release run ran ``make reset-xcheck-netlist``, ``slvt-share`` (6.08% and 12.83%), ``slice-check``
+(2,808 registers, worst 0.000 um), ``spare-check``, ``scan-shift`` (16 chains, 9,935 flops, the 224 spare flops in
+none), ``clock-tree`` and ``clock-tree-final`` at SS and FF, the late-memory case that the clock-tree check must
+fail, and ``integration-trial`` on the grade's views (every gap within 5 ps). All passed, and the late memory was
+caught. Then, once for both: ``make reset-xcheck``, ``memory-gating``, ``step-length``, ``lanes-range``, every check's
+bad input (``make test-checks``, the two bad inputs of the spare check among them, ``test-integration-trial``),
+``mutant-proof`` and ``mutant-equivalence`` with their bad mutants. All passed.
+
+The spare check on the final layouts, from each unit's registers (95th percentile and farthest, in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``lmus``
+     - ``lmus_1g``
+   * - ``u_axil``
+     - 59.5, 60.9
+     - 59.2, 60.6
+   * - ``u_seq``
+     - 39.2, 56.0
+     - 39.3, 55.7
+   * - ``u_rate``
+     - 58.9, 63.7
+     - 59.2, 63.7
+   * - ``u_ingest``
+     - 62.5, 66.2
+     - 62.8, 66.4
+   * - ``u_loader``
+     - 40.8, 42.6
+     - 40.8, 42.5
+   * - ``u_pivot``
+     - 46.7, 73.0
+     - 47.3, 74.5
+   * - nearest spare of any gate kind, from any core site
+     - 55.4
+     - 52.7
+   * - nearest ``clk_core`` flop from any core site, nearest ``clk_cfg`` flop from any ``clk_cfg`` register
+     - 63.4, 29.4
+     - 71.0, 20.9
+
+The limits are 70 and 100 um for a fix, 75 um from a core site and 50 um for the ``clk_cfg`` flops. The ingest's
+registers in the east strip and the pivot unit's below the bank stack are the farthest, as the specification
+expects. Outside ``make signoff``, ``make clock-gating`` on the 1.3 databases of both grades found 454 clock gates,
+each of which clocks a register or memory, and 9,666 of 9,935 registers behind a gate (97.29%), the 972 spares left
+out.
 
 Release 1.2 and 1.3 side by side
 --------------------------------

@@ -253,7 +253,8 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - 9,072 um2, 57.4%; 9,268 um2, 58.2%
    * - `release 1.3 <19-release-1.3.rst>`_
      - 3b31b0a
-     - @RELROW@
+     - GDS and views of both grades from a clean checkout, whole sign-off of each with ``--release``: SIGNOFF PASS,
+       29 passed with the record in each; every own check passed
      - +81.1 and +31.6
      - 0
      - +5.4 and +8.6
