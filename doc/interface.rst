@@ -153,6 +153,14 @@ contents.
 Each subband has its own bank, split into two halves by the low bit of the slot count. In a half, word ``w`` (0 to 67)
 holds entries ``2w`` (bits 31:0) and ``2w + 1`` (bits 63:32), and word 127 holds the header.
 
+A header waits until the block before it has been written, which ends with that block's header word. The header word
+is written within 5 cycles after the block's last beat, plus one cycle for every cycle in which the loader reads the
+same bank meanwhile (loading a subband of eight users reads its bank for 37 cycles in a row). A header that nothing
+holds is taken within 6 cycles after the later of its offer and that write. The first header after a core reset counts
+from the end of the reset window in place of the write. A held header (see Acceptance of a header) is taken within 64
+cycles after the later of two transfers: the command that closes its half's slot, and beat 0 of the last result of
+that slot.
+
 Acceptance of a header
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -163,7 +171,8 @@ addresses half ``h = s mod 2`` of bank ``b``, whose tag is ``t``.
    zero or negative, or the half holds a valid tag ``t`` for which ``s`` is not newer than ``t`` (a repeated or stale
    block). A bad header sets the status flag ``bad_header``.
 2. Otherwise, when the tag is valid, the header is held (``gram_ready`` low) until slot ``t`` is closed and no queued or
-   running group belongs to it. Slot ``t`` is closed once a command of a newer slot has been accepted.
+   running group belongs to it. Slot ``t`` is closed once a command of a newer slot has been accepted. A group has
+   ended once its last subband has been eliminated, whether or not its result has been taken.
 3. The header is then accepted. The half's tag becomes ``s``, tag-valid is set and block-complete is cleared at once.
    The data beats are written, the header word is written last, and block-complete is set with that write.
 
@@ -199,13 +208,15 @@ A command is malformed when ``n > 8``, the reserved field is not 0, or two of it
 is old when its slot is older than the slot of the last command accepted since the core reset. Both kinds return an
 error result and are otherwise ignored (an old command closes nothing). A command can be both, and then carries both flags.
 
-At acceptance the block copies the eight-bit user identifiers of the ``n`` pool indices out of the pool table of slot
-``s mod 4``. A later change of the table does not affect the command.
+Commands enter a queue of four, and ``cmd_ready`` is high whenever the queue has room. At acceptance the block copies
+the eight-bit user identifiers of the ``n`` pool indices out of the pool table of slot ``s mod 4``. A later change of
+the table does not affect the command.
 
 A group needs, for every subband ``b``, half ``s mod 2`` of bank ``b`` with tag ``s`` and block-complete set. It waits
 until then, unless the block can no longer arrive: when a header of a slot newer than ``s`` has been seen on the stream
-(accepted, held or bad) while the block of ``(b, s)`` is not complete, the group ends at once with the ``missing_block``
-error, and its remaining subbands are skipped.
+(accepted, held, or bad for its sigma^2 or its slot; a beat without the start code does not count) while the block of
+``(b, s)`` is not complete, the group ends at once with the ``missing_block`` error, and its remaining subbands are
+skipped.
 
 Result
 ------
@@ -238,7 +249,8 @@ included.
 Beats 1 and 2 hold the rate sums ``R_k`` (13 bits, zero-extended to 16), position ``k`` in beat ``1 + k / 4``, bits
 ``16 (k mod 4) + 15`` to ``16 (k mod 4)``. Beats 3 to 5 hold a 192-bit vector ``O``, beat ``3 + i`` being bits
 ``64 i + 63`` to ``64 i``. ``O[24 b + 3 j + 2 : 24 b + 3 j]`` is the position decoded ``j``-th in subband ``b``. Positions
-``k >= n`` and orders ``j >= n`` are 0, and so is everything after beat 0 in a marker or an error result.
+``k >= n`` and orders ``j >= n`` are 0. In a marker or an error result (``missing_block`` included), everything after
+beat 0 is 0, and so is the metric.
 
 AXI4-Lite registers and tables
 ------------------------------
@@ -270,14 +282,20 @@ AXI4-Lite registers and tables
    * - 0x400 to 0x7FC
      - throughput table
      - RW
-     - word ``0x400 + 4 u``: inverse average throughput of user ``u``, bits 15:0 in unsigned 4.12; a write needs all
-       four strobes
+     - word ``0x400 + 4 u``: inverse average throughput of user ``u``, bits 15:0 in unsigned 4.12. Bits 31:16 are
+       stored and read back, and not used. A write needs all four strobes.
+
+In ``STATUS``, ``bad_header`` is set by the ``clk_core`` edge at which its header beat is taken, ``malformed`` and
+``old_slot`` by the second edge after the command's transfer, and ``missing_block`` before beat 0 of its result.
+``RESULTS`` counts a packet within two edges of the transfer of its last beat. A read samples both registers once,
+between its address handshake and its response.
 
 Every other address, a write to ``ID`` or ``RESULTS``, and a throughput-table write with partial strobes, completes
-with SLVERR and no effect. The ``ID`` register lives in the ``clk_cfg`` domain. All others live in the core domain and
-are reached through a bridge that holds its request until the core side acknowledges it. The port handles one access at
-a time. A write is taken when both ``axi_awvalid`` and ``axi_wvalid`` are high. When a write and a read are both
-pending, the write is served first.
+with SLVERR and no effect. A read answered SLVERR returns 0. The ``ID`` register lives in the ``clk_cfg`` domain. All
+others live in the core domain and are reached through a bridge that holds its request until the core side
+acknowledges it. The port handles one access at a time. A write is taken when both ``axi_awvalid`` and ``axi_wvalid``
+are high. When a write and a read are both pending, the write is served first. An access is answered within 8
+``clk_cfg`` cycles of its address handshake, throughput-table accesses included.
 
 Contention
 ----------
@@ -293,13 +311,19 @@ Contention
      - the read is served, the write waits a cycle and ``gram_ready`` is low for that cycle
    * - the throughput table
      - rate-unit read and AXI access in one cycle
-     - the rate unit is served, the AXI access waits for a free cycle
+     - the rate unit is served, the AXI access waits for a free cycle, up to 8 ``clk_core`` cycles
+   * - the throughput table
+     - AXI write and a group's metric
+     - the metric reads the words after the group's last subband has been eliminated, so a write between the
+       command's transfer and beat 0 of its result may or may not be seen
    * - the pool table
      - AXI write and command acceptance in one cycle
-     - the command copies the old identifiers; a command accepted after the write response copies the new ones
+     - the command copies the old identifiers. A command accepted between the write's address handshake and its
+       response may copy either, and one accepted after the write response copies the new ones.
    * - a bank half
      - a Gram block and groups of the slot that the half holds
-     - the header is held until that slot is closed and its groups have ended (see Acceptance of a header)
+     - the header is held until that slot is closed and its groups have ended, a group having ended once its last
+       subband has been eliminated, whether or not its result has been taken (see Acceptance of a header)
    * - the AXI port
      - a write and a read pending together
      - the write is served first
@@ -325,7 +349,8 @@ accepts or offers a transfer while the logic behind it is in reset.
        accepted slot and the newest header seen, drops a partly received Gram block and a partly sent result packet,
        clears the pool tables, ``STATUS`` and ``RESULTS``. ``gram_ready``, ``cmd_ready`` and ``res_valid`` are low. The
        Gram banks and the throughput table keep their contents. AXI accesses to the core-domain registers and tables
-       complete with SLVERR; ``ID`` still reads.
+       complete with SLVERR; ``ID`` still reads. An access that meets either edge of the window may complete with OKAY
+       or SLVERR, and a write answered SLVERR may have taken effect.
    * - ``rst_cfg_n``
      - resets the AXI4-Lite port and the configuration side of the bridge. Every AXI ready and valid output is low. The
        core keeps running on the tables it holds. An access in flight when the reset arrives may or may not be completed

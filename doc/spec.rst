@@ -449,8 +449,9 @@ workload run measures 640 cycles per group of eight users over eight subbands, a
 lanes, so their spare slots take the background updates of both contexts.
 
 One lane would issue the seven entries of a pivot column in cycles 1 to 7, and the last would leave the lane at cycle
-11, after the column window closes. The design accepts 2 or 3 lanes, and elaboration stops with a message for any
-other ``LANES`` (``make lanes-range`` elaborates 1 to 4 lanes and expects exactly that).
+11, after the column window closes. The design accepts 2 or 3 lanes, with the same schedule and cycle counts, so three
+lanes also take 640 cycles a group against the target of 704. Elaboration stops with a message for any other
+``LANES`` (``make lanes-range`` elaborates 1 to 4 lanes and expects exactly that).
 
 Clocks, resets and test
 -----------------------
