@@ -447,3 +447,63 @@ floorplan's geometry with a script of its own. The plan reviewed had 48 sites of
      - minor
      - Figures corrected for the final population (159 um2; 1.4 uW a gate).
      - doc/spec.rst, Spare cells
+
+Review of the slot-count repair
+-------------------------------
+
+Release 1.4 replaces the modulo compare of slot counts (SR-5) with the window and retirement rules of the interface
+description (Slot counts), because stored counts could fall 32768 or more slots behind the counts compared with them.
+The rules, the closing and ``missing_block`` rules that use them, and the block of no data beats were reviewed by a
+reviewer who had only the requirements, the specification, the interface description and the reference model, before
+the flow was run for release. The reviewer ran each case on a copy of the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SC1
+     - The window was stated against the newest count received, which depends on which stream arrives first. With a
+       marker of slot 0 accepted, a header of slot 35536 read as 30000 slots old when it came before a marker of slot
+       30000, and as 5536 slots new after it.
+     - serious
+     - The rule is stated at the block, against the newest count when the block takes each count, with the moment of
+       taking given for headers and commands. A sufficient rule for two sources is added: each skips less than 32767
+       slots, and the last header and the last command sent are for slots less than 32768 apart. The example breaks it.
+     - model test ``count_outside_window``; bench runs ``slot_*``
+   * - SC2
+     - A group whose blocks are all present computes, or ends with ``missing_block`` when markers retire its slot
+       before it starts; the outcome depends on timing.
+     - moderate
+     - Stated in the interface description, with the condition (commands 32768 slots ahead of a waiting group). Holding
+       such commands would compare every command with six stored slots and stall the command stage, for a case that
+       the sufficient rule of SC1 leaves to a scheduler far ahead of its own groups.
+     - open (README)
+   * - SC3
+     - A source that stops for more than 32767 slots while the other goes on resumes with counts that read as old, and
+       the block drops its commands or blocks until the counts wrap back.
+     - moderate
+     - The interface description states that such a source resumes within the window, or after a core reset.
+     - interface description, Slot counts
+   * - SC4
+     - The unit boundaries carried no newest count and no retired flag, so the ingest could not tell a retired tag; a
+       tag written from a count that is already retired would read live where flags are taken only at steps.
+     - moderate
+     - ``now_slot`` and the retired flags are at the boundaries. A count reads retired when its flag is set or its age
+       at the present ``now_slot`` is 32768 or more, so a tag written late still reads retired.
+     - bench runs ``slot_*``; unit boundaries in the specification
+   * - SC5
+     - The window did not say which counts it binds; the model refused a beat without the start code whose slot field
+       lay outside it.
+     - minor
+     - The rule binds headers with a good start code and every command. The model places only those counts.
+     - model tests
+   * - SC6
+     - A block of no data beats in a half never written since power-up leaves its entries undefined.
+     - minor
+     - The interface description states that such entries are unknown.
+     - interface description, Gram stream

@@ -148,7 +148,9 @@ row-major order, so pool pair ``(i, j)`` with ``i <= j`` is entry ``e = 16 i - i
 
 A block must carry exactly 34 data beats. The block is framed by ``gram_last`` alone: data beats after the 34th are
 dropped, and a block that ends early is completed with the entries it carried, the rest of the half keeping its old
-contents.
+contents. A good header beat with ``gram_last`` is a block of no data beats. Its tag, sigma^2 and block-complete flag
+are set as for any accepted block, every entry keeps its old contents (unknown in a half that no block has written since
+power-up), and the next beat is a header.
 
 Each subband has its own bank, split into two halves by the low bit of the slot count. In a half, word ``w`` (0 to 67)
 holds entries ``2w`` (bits 31:0) and ``2w + 1`` (bits 63:32), and word 127 holds the header.
@@ -171,13 +173,32 @@ addresses half ``h = s mod 2`` of bank ``b``, whose tag is ``t``.
    zero or negative, or the half holds a valid tag ``t`` for which ``s`` is not newer than ``t`` (a repeated or stale
    block). A bad header sets the status flag ``bad_header``.
 2. Otherwise, when the tag is valid, the header is held (``gram_ready`` low) until slot ``t`` is closed and no queued or
-   running group belongs to it. Slot ``t`` is closed once a command of a newer slot has been accepted. A group has
-   ended once its last subband has been eliminated, whether or not its result has been taken.
+   running group belongs to it. Slot ``t`` is closed once a command of a newer slot has been accepted, or once ``t`` is
+   retired. A group has ended once its last subband has been eliminated, whether or not its result has been taken.
 3. The header is then accepted. The half's tag becomes ``s``, tag-valid is set and block-complete is cleared at once.
    The data beats are written, the header word is written last, and block-complete is set with that write.
 
-Slot counts compare modulo 2^16: ``a`` is newer than ``b`` when ``(a - b) mod 2^16`` lies in 1 to 32767. Commands and
-blocks therefore must never skip 32767 or more slots.
+Slot counts
+~~~~~~~~~~~
+
+Slot counts are 16 bits wide and wrap. The block keeps the newest count ``n`` that it has received since the core reset,
+from a header with a good start code or from a command that is neither malformed nor old. Every such count, and the
+count of every command, must lie within 32767 slots of the ``n`` that the block holds when it takes the count, older or
+newer. A command is taken at its transfer, and a header when it is checked, two cycles after the later of its offer and
+the write of the block before it. The block places each count on that side of ``n``: ``a`` is newer than ``n`` when
+``(a - n) mod 2^16`` lies in 1 to 32767, and older when it lies in 32769 to 65535. Every comparison of slot counts in
+this description treats them as positions on that line.
+
+Two sources meet the rule in whatever order their transfers arrive when each of them skips less than 32767 slots, and
+the last header and the last command sent are for slots less than 32768 apart at every moment. A source that stops while
+the other goes on must therefore resume within that distance, or after a core reset.
+
+A stored count is retired once ``n`` is 32768 or more slots past it. This applies to the tag of each half, the newest
+header seen, the last accepted command and the slot of each queued or running group. A retired count is older than
+every count that is not retired, and equal to none of them. A good header is therefore never stale against a retired
+tag, and a retired slot is closed. A group whose slot is retired before its last subband has started ends with
+``missing_block``. This needs commands 32768 slots ahead of a waiting group, and whether such a group is computed or ends
+so depends on timing. A running group of a retired slot holds every half whose tag is retired until it has ended.
 
 A bank write that meets a loader read of the same bank waits one cycle, and ``gram_ready`` is low while it waits.
 
@@ -213,10 +234,10 @@ the eight-bit user identifiers of the ``n`` pool indices out of the pool table o
 the table does not affect the command.
 
 A group needs, for every subband ``b``, half ``s mod 2`` of bank ``b`` with tag ``s`` and block-complete set. It waits
-until then, unless the block can no longer arrive: when a header of a slot newer than ``s`` has been seen on the stream
+until then, unless the block can no longer arrive. When a header of a slot newer than ``s`` has been seen on the stream
 (accepted, held, or bad for its sigma^2 or its slot; a beat without the start code does not count) while the block of
-``(b, s)`` is not complete, the group ends at once with the ``missing_block`` error, and its remaining subbands are
-skipped.
+``(b, s)`` is not complete, or once slot ``s`` is retired, the group ends at once with the ``missing_block`` error, and
+its remaining subbands are skipped.
 
 Result
 ------
@@ -295,7 +316,8 @@ with SLVERR and no effect. A read answered SLVERR returns 0. The ``ID`` register
 others live in the core domain and are reached through a bridge that holds its request until the core side
 acknowledges it. The port handles one access at a time. A write is taken when both ``axi_awvalid`` and ``axi_wvalid``
 are high. When a write and a read are both pending, the write is served first. An access is answered within 8
-``clk_cfg`` cycles of its address handshake, throughput-table accesses included.
+``clk_cfg`` cycles of its address handshake, throughput-table accesses included. The first access after a configuration
+reset may in addition wait until the core side has finished an access that the reset cut off.
 
 Contention
 ----------
@@ -354,7 +376,7 @@ accepts or offers a transfer while the logic behind it is in reset.
    * - ``rst_cfg_n``
      - resets the AXI4-Lite port and the configuration side of the bridge. Every AXI ready and valid output is low. The
        core keeps running on the tables it holds. An access in flight when the reset arrives may or may not be completed
-       in the core, and its response is lost.
+       in the core, and its response is lost. The accesses after it are served like any other.
 
 After a core reset the Gram source must restart at a block boundary and the result receiver at a packet boundary: the
 first beat of either after the reset is a header beat or beat 0.

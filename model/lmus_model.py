@@ -265,6 +265,7 @@ class Outcome:
     malformed: bool = False
     old: bool = False
     missing: bool = False
+    slot: int = 0
     ids: list = field(default_factory=list)
     subbands: list = field(default_factory=list)
     sums: list = field(default_factory=list)
@@ -336,7 +337,9 @@ def split_stream(beats):
         head = beats[i][1]
         block = Block(i, 0, head & 0xFFFF, (head >> 16) & 7, (head >> 19) & 0x1F,
                       to_signed(head >> 24, 16), (head >> 40) & SLOT_MASK)
-        if not block.well_formed:
+        if block.well_formed and beats[i][0]:
+            block.beats = 1
+        elif not block.well_formed:
             end = i
             while not beats[end][0]:
                 end += 1
@@ -371,6 +374,7 @@ class Half:
     valid: bool = False
     complete: bool = False
     block: Block = None
+    entries: list = None
 
 
 def pool_ids(words, table, indices):
@@ -378,6 +382,10 @@ def pool_ids(words, table, indices):
 
 
 class BlockModel:
+    """Slot counts are kept unwrapped. Each count received is placed within 32767 slots of the newest count received
+    so far, commands and headers together, and a stored count is retired once that newest count is 32768 or more
+    slots past it."""
+
     def __init__(self, blocks, commands, pool, tput, pool2=None, switch_at=None, depth=4, events=None):
         self.blocks = blocks
         self.commands = commands
@@ -388,19 +396,36 @@ class BlockModel:
         self.depth = depth
         self.events = events
         self.halves = [[Half(), Half()] for _ in range(SUBBANDS)]
+        self.current = None
         self.newest = None
         self.last_accepted = None
         self.queue = []
         self.gram_next = 0
+        self.gram_slot = None
         self.cmd_next = 0
         self.done = []
         self.used_blocks = set()
 
+    def unwrap(self, slot, what):
+        if self.current is None:
+            return slot
+        distance = to_signed(slot - self.current, 16)
+        if distance == -32768:
+            raise ValueError(f"{what}: slot {slot:#06x} is 32768 slots from the newest slot count received")
+        return self.current + distance
+
+    def receive(self, count):
+        if self.current is None or count > self.current:
+            self.current = count
+
+    def retired(self, count):
+        return self.current - count >= 32768
+
     def closed(self, slot):
-        return self.last_accepted is not None and newer(self.last_accepted, slot)
+        return self.retired(slot) or (self.last_accepted is not None and self.last_accepted > slot)
 
     def release_ok(self, slot):
-        busy = any(item.kind == "group" and item.command.slot == slot for item in self.queue)
+        busy = any(item.kind == "group" and item.slot == slot and not self.retired(slot) for item in self.queue)
         return self.closed(slot) and not busy
 
     def step_gram(self):
@@ -408,19 +433,27 @@ class BlockModel:
             return False
         block = self.blocks[self.gram_next]
         progress = False
-        if block.code == START_CODE and (self.newest is None or newer(block.slot, self.newest)):
-            self.newest = block.slot
-            progress = True
+        if self.gram_slot is None:
+            self.gram_slot = self.unwrap(block.slot, f"gram beat {block.first}") if block.code == START_CODE else 0
+            if block.code == START_CODE:
+                self.receive(self.gram_slot)
+                if self.newest is None or self.gram_slot > self.newest:
+                    self.newest = self.gram_slot
+                progress = True
+        slot = self.gram_slot
         half = self.halves[block.subband][block.slot & 1]
-        stale = half.valid and not newer(block.slot, half.tag)
+        stale = half.valid and slot <= half.tag
         if block.well_formed and not stale:
             if half.valid and not self.release_ok(half.tag):
                 return progress
-            half.tag = block.slot
+            half.tag = slot
             half.valid = True
             half.complete = True
             half.block = block
+            if block.entries is not None:
+                half.entries = block.entries
         self.gram_next += 1
+        self.gram_slot = None
         return True
 
     def step_command(self):
@@ -429,10 +462,12 @@ class BlockModel:
         index = self.cmd_next
         command = self.commands[index]
         item = Outcome(index, command)
+        item.slot = self.unwrap(command.slot, f"command {index}")
         item.malformed = command.malformed
-        item.old = self.last_accepted is not None and newer(self.last_accepted, command.slot)
+        item.old = self.last_accepted is not None and self.last_accepted > item.slot
         if not item.malformed and not item.old:
-            self.last_accepted = command.slot
+            self.last_accepted = item.slot
+            self.receive(item.slot)
             words = self.pool2 if self.switch_at is not None and index >= self.switch_at else self.pool
             item.ids = pool_ids(words, command.slot & 3, command.indices[:command.n])
         self.queue.append(item)
@@ -449,13 +484,16 @@ class BlockModel:
             while len(item.subbands) < SUBBANDS:
                 b = len(item.subbands)
                 half = self.halves[b][command.slot & 1]
-                if half.valid and half.complete and half.tag == command.slot:
+                if half.valid and half.complete and half.tag == item.slot and not self.retired(item.slot):
                     block = half.block
+                    if half.entries is None:
+                        raise ValueError(f"block ({b}, {command.slot:#06x}) has no data beats and its half "
+                                         "holds no earlier entries")
                     self.used_blocks.add(block.first)
-                    item.subbands.append(subband(block.entries, block.sigma2,
+                    item.subbands.append(subband(half.entries, block.sigma2,
                                                  command.indices[:command.n], self.events))
                     progress = True
-                elif self.newest is not None and newer(self.newest, command.slot):
+                elif self.retired(item.slot) or (self.newest is not None and self.newest > item.slot):
                     item.missing = True
                     item.subbands = []
                     self.check_missing(b, command.slot)

@@ -6,9 +6,9 @@ import pytest
 
 import gen_tables
 import gen_vectors
-from lmus_model import (LOG_FRAC, RECIP_SEED, Command, Deadlock, block_beats, command_word, eliminate, load_group,
+from lmus_model import (LOG_FRAC, RECIP_SEED, BlockModel, Command, Deadlock, block_beats, command_word, eliminate, load_group,
                         log2_fixed, newer, pool_entry, product, rate, read_case, recip_mantissa, reciprocal, rhe,
-                        run_case, scale, subband)
+                        run_case, scale, split_stream, subband)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -241,6 +241,77 @@ def test_missing_block_after_newer_header():
     outcomes, packets = run_case(beats, commands, POOL, TPUT)
     assert outcomes[0].missing and packets[0][0] >> 30 & 1 and packets[0][1:] == [0] * 5
     assert outcomes[1].kind == "group"
+
+
+def run_steps(beats, commands, steps, order=("head", "gram", "command")):
+    # the given steps first (g a Gram block, c a command, h the queue's head), then the model's own order
+    model = BlockModel(split_stream(beats), [Command(word) for word in commands], POOL, TPUT)
+    actions = {"g": model.step_gram, "c": model.step_command, "h": model.step_head}
+    for step in steps.replace(" ", ""):
+        assert actions[step]()
+    return model.run(order)
+
+
+def test_held_header_after_commands_pass_32768():
+    # slot 2 is closed by the command of slot 20002 and retired by the marker of slot 32770
+    beats = simple_stream([2, 20002])
+    commands = [command_word(2, [1, 2, 3, 4]), command_word(20002, [1, 2, 3, 4]), command_word(32770, [], n=0)]
+    outcomes = run_steps(beats, commands, "gggggggg ch cc")
+    assert [item.kind for item in outcomes] == ["group", "group", "marker"]
+
+
+def test_markers_ahead_of_the_stream():
+    beats = simple_stream([2, 32767, 32768])
+    commands = [command_word(2, [1]), command_word(32767, [1])]
+    commands += [command_word(slot, [], n=0) for slot in (32768, 32769, 32770)] + [command_word(32768, [1])]
+    outcomes = run_steps(beats, commands, "gggggggg ch gggggggg ch ccc hhh")
+    assert [item.kind for item in outcomes] == ["group", "group", "marker", "marker", "marker", "error"]
+    assert outcomes[5].old
+
+
+def test_skip_of_32766_slots():
+    beats = simple_stream([10, 11, 32778, 32779])
+    commands = [command_word(10, [1]), command_word(11, [1]), command_word(32778, list(range(8))),
+                command_word(32779, [], n=0)]
+    outcomes = run_steps(beats, commands, "gggggggg ch gggggggg ch")
+    assert [item.kind for item in outcomes] == ["group", "group", "group", "marker"]
+
+
+def test_half_left_alone_for_65536_slots():
+    old = simple_stream([0], sigma2=100)
+    new = simple_stream([0], sigma2=300)
+    beats = old + simple_stream([1, 21845, 43691, 65535]) + new
+    commands = [command_word(0, list(range(8)))] + [command_word(slot, [1]) for slot in (1, 21845, 43691, 65535)]
+    commands.append(command_word(0, list(range(8))))
+    outcomes = run_steps(beats, commands, "gggggggg ch" + " cggggggggh" * 4 + " gggggggg ch")
+    assert all(item.kind == "group" for item in outcomes)
+    assert outcomes[0].sums != outcomes[5].sums
+    fresh, _ = run_case(new, [command_word(0, list(range(8)))], POOL, TPUT)
+    assert outcomes[5].sums == fresh[0].sums
+
+
+def test_count_outside_window():
+    with pytest.raises(ValueError, match="32768 slots"):
+        run_case(simple_stream([0, 32768]), [command_word(0, [1])], POOL, TPUT, sweep=False)
+
+
+def test_header_with_last_keeps_entries():
+    # subband 3 of slot 22 has no data beats, so it keeps the entries of slot 20; the full block after it is repeated
+    def slot_22(third):
+        beats = []
+        for b in range(8):
+            beats += third if b == 3 else simple_stream([22])[35 * b:35 * b + 35]
+        return beats
+
+    kept = pool_matrix({(i, i): (1000 + 100 * i + 3, 0) for i in range(16)})
+    other = pool_matrix({(i, i): (3000 + 50 * i, 0) for i in range(16)})
+    header = block_beats(3, 22, 200, other)[0][1]
+    beats = simple_stream([20]) + slot_22([(1, header)] + block_beats(3, 22, 200, other))
+    commands = [command_word(20, [1, 2]), command_word(22, [1, 2])]
+    outcomes = run_steps(beats, commands, "gggggggg ch")
+    reference = run_steps(simple_stream([20]) + slot_22(block_beats(3, 22, 200, kept)), commands, "")
+    assert [item.kind for item in outcomes] == ["group", "group"]
+    assert outcomes[1].sums == reference[1].sums
 
 
 def test_deadlock_is_found():
