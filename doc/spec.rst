@@ -352,11 +352,24 @@ All signals below are on ``clk_core`` and active high. ``core_rst`` is the outpu
      - ``half_valid[15:0]``, ``half_complete[15:0]``, ``half_tag[255:0]``
      - tag-valid, block-complete and slot tag of each bank half, index ``2 b + h``, tag in bits ``16 i + 15 : 16 i``
    * - ingest, seq
-     - ``newest_valid``, ``newest_slot[15:0]``
-     - newest slot count of any header with a good start code seen since the core reset
+     - ``half_retired[15:0]``
+     - the tag of each bank half is retired
    * - ingest, seq
-     - ``hold_valid``, ``hold_slot[15:0]``
-     - a header waits to replace slot ``hold_slot`` in its half
+     - ``newest_valid``, ``newest_slot[15:0]``, ``newest_retired``
+     - newest slot count of any header with a good start code seen since the core reset, and whether it is retired
+   * - ingest, seq
+     - ``seen_valid``, ``seen_slot[15:0]``
+     - a header with a good start code is checked in this cycle, with its slot count
+   * - seq, ingest
+     - ``now_valid``, ``now_slot[15:0]``
+     - newest slot count received since the core reset, from a header or a command (``n`` of the interface
+       description)
+   * - seq, ingest
+     - ``now_step``
+     - ``now_slot`` changes at the end of this cycle
+   * - ingest, seq
+     - ``hold_valid``, ``hold_slot[15:0]``, ``hold_retired``
+     - a header waits to replace slot ``hold_slot`` in its half, and whether that slot is retired
    * - seq, ingest
      - ``release_ok``
      - slot ``hold_slot`` is closed and no queued or running group belongs to it
@@ -397,6 +410,15 @@ All signals below are on ``clk_core`` and active high. ``core_rst`` is the outpu
 Groups take result sets 0 and 1 in turn from the core reset on, and the rate unit sends packets in the same turn, so
 results leave in command order. ``grp_valid``, ``piv_valid`` and ``end_valid`` may be high in one cycle for different
 sets. A group's ``grp_valid`` comes before its pivots, and its ``end_valid`` after them.
+
+The sequencer keeps the newest slot count received, ``now_slot``, and every stored count (the tags of the 16 halves, the
+newest header, the last accepted command, the four queue entries and the two result sets) has a retired flag beside it.
+A count is newer than ``now_slot`` by at most 32767 when it is received, so ``now_slot`` moves less than 32768 slots at a
+step. Each flag is taken at every step, and while it is clear the count's age ``(now_slot - count) mod 2^16`` is exact,
+so its top bit marks the count retired. A received count is compared with a stored one through ``now_slot``: a count
+newer than ``now_slot`` is newer than every stored count, a retired count is older than every received count, and two
+counts within 32767 slots below ``now_slot`` compare modulo 2^16. The flags, ``now_slot`` and their comparators take
+974 synthesized cells, 41 of them flops (50,324 cells against 49,350 without them, runs/20-release-1.4.rst).
 
 Schedule
 --------

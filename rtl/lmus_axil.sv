@@ -59,6 +59,7 @@ module lmus_axil (
   // bridge between the domains
   logic        bridge_req_q;
   logic        bridge_ack_q;
+  logic        bridge_busy;
   logic [31:0] bridge_rdata_q;
 
   // cfg side
@@ -176,9 +177,10 @@ module lmus_axil (
         TAKE_WRITE: cfg_state_q <= axi_awvalid && axi_wvalid ? DECODE : IDLE;
         TAKE_READ:  cfg_state_q <= axi_arvalid ? DECODE : IDLE;
         DECODE: begin
+          // a configuration reset can leave the core side in the access before it, which ends on its own
           if (respond) begin
             cfg_state_q <= RESPOND;
-          end else if (!bridge_ack_q) begin
+          end else if (!bridge_busy) begin
             cfg_state_q  <= WAIT_ACK;
             bridge_req_q <= 1'b1;
           end
@@ -254,7 +256,8 @@ module lmus_axil (
   logic        core_start;
   logic        core_clk;
 
-  assign core_start = core_state_q == CORE_IDLE && bridge_req_q && !bridge_ack_q;
+  assign core_start  = core_state_q == CORE_IDLE && bridge_req_q && !bridge_ack_q;
+  assign bridge_busy = core_state_q != CORE_IDLE;
 
   lmus_clock_gate u_core_gate (
     .clk     (clk_core),

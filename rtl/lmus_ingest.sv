@@ -11,11 +11,20 @@ module lmus_ingest (
   output logic [15:0]  half_valid,
   output logic [15:0]  half_complete,
   output logic [255:0] half_tag,
+  output logic [15:0]  half_retired,
   output logic         newest_valid,
   output logic [15:0]  newest_slot,
+  output logic         newest_retired,
   output logic         hold_valid,
   output logic [15:0]  hold_slot,
+  output logic         hold_retired,
   input  logic         release_ok,
+
+  input  logic         now_valid,
+  input  logic [15:0]  now_slot,
+  input  logic         now_step,
+  output logic         seen_valid,
+  output logic [15:0]  seen_slot,
 
   output logic         wr_valid,
   output logic [2:0]   wr_bank,
@@ -49,6 +58,8 @@ module lmus_ingest (
   logic         newest_valid_q;
   logic [15:0]  half_valid_q;
   logic [15:0]  half_complete_q;
+  logic [15:0]  half_retired_q;
+  logic         newest_retired_q;
   logic         bad_header_q;
 
   logic [127:0] entry [2];
@@ -78,22 +89,37 @@ module lmus_ingest (
   assign header_slot    = header_q[55:40];
   assign header_half    = {header_subband, header_slot[0]};
 
-  // header checks
-  logic [15:0] tag_distance;
-  logic [15:0] newest_distance;
-  logic        code_good;
-  logic        sigma_good;
-  logic        newer_than_tag;
-  logic        newer_than_newest;
-  logic        header_bad;
-  logic        newest_update;
+  // slot counts
+  // A stored count is retired once the newest count received is 32768 or more slots past it. The flag is taken
+  // before each step of that count, and a step is under 32768 slots, so the age is read modulo 2^16 exactly.
+  function automatic logic newer(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] distance;
+    distance = a - b;
+    return distance != 16'd0 && !distance[15];
+  endfunction
 
-  assign tag_distance      = header_slot - tag_q;
-  assign newest_distance   = header_slot - newest_q;
+  function automatic logic aged(input logic [15:0] stored);
+    logic [15:0] age;
+    age = now_slot - stored;
+    return age[15];
+  endfunction
+
+  // header checks
+  // A received count is newer than a stored one when it is newer than the newest count, or the stored one is
+  // retired, or it is newer within the window of 32767 slots below the newest count.
+  logic code_good;
+  logic sigma_good;
+  logic beyond_now;
+  logic newer_than_tag;
+  logic newer_than_newest;
+  logic header_bad;
+  logic newest_update;
+
   assign code_good         = header_q[15:0] == START_CODE;
   assign sigma_good        = !header_sigma[15] && header_sigma != 16'd0;
-  assign newer_than_tag    = tag_distance != 16'd0 && !tag_distance[15];
-  assign newer_than_newest = newest_distance != 16'd0 && !newest_distance[15];
+  assign beyond_now        = now_valid && newer(header_slot, now_slot);
+  assign newer_than_tag    = beyond_now || half_retired[header_half] || newer(header_slot, tag_q);
+  assign newer_than_newest = beyond_now || newest_retired || newer(header_slot, newest_q);
   assign header_bad        = !code_good || !sigma_good || (tag_valid_q && !newer_than_tag);
   assign newest_update     = state_q == DECIDE && code_good && (!newest_valid_q || newer_than_newest);
 
@@ -221,6 +247,34 @@ module lmus_ingest (
     end
   end
 
+  // retired counts
+  logic retire_clk;
+
+  lmus_clock_gate u_retire_gate (
+    .clk     (clk),
+    .enable  (now_step || newest_update || header_take || core_rst),
+    .scan_en (scan_en),
+    .gclk    (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    if (core_rst) begin
+      half_retired_q   <= 16'd0;
+      newest_retired_q <= 1'b0;
+    end else begin
+      half_retired_q   <= half_retired;
+      newest_retired_q <= newest_retired && !newest_update;
+      if (header_take)
+        half_retired_q[header_half] <= 1'b0;
+    end
+  end
+
+  for (genvar h = 0; h < 16; h++) begin : g_retired
+    assign half_retired[h] = half_retired_q[h] || aged(half_tag[16*h +: 16]);
+  end
+
+  assign newest_retired = newest_retired_q || aged(newest_q);
+
   // half flags
   logic flags_clk;
 
@@ -286,6 +340,7 @@ module lmus_ingest (
     assign entry[e] = entry_q;
   end
 
+  // a header beat with gram_last is a block of no data beats, so only its header word is written
   always_ff @(posedge clk) begin
     if (core_rst || header_take) begin
       push_pointer_q <= 1'b0;
@@ -294,7 +349,7 @@ module lmus_ingest (
       count_q        <= 2'd0;
       beats_q        <= 6'd0;
       word_q         <= 7'd0;
-      last_seen_q    <= 1'b0;
+      last_seen_q    <= !core_rst && gram_last;
       header_sent_q  <= 1'b0;
     end else begin
       if (push) begin
@@ -366,6 +421,9 @@ module lmus_ingest (
   assign newest_slot   = newest_q;
   assign hold_valid    = state_q == HOLD;
   assign hold_slot     = tag_q;
+  assign hold_retired  = half_retired[header_half];
+  assign seen_valid    = state_q == DECIDE && code_good;
+  assign seen_slot     = header_slot;
   assign wr_valid      = wr_valid_q;
   assign wr_bank       = wr_bank_q;
   assign wr_addr       = wr_addr_q;

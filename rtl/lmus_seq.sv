@@ -12,11 +12,20 @@ module lmus_seq #(
   input  logic [15:0]            half_valid,
   input  logic [15:0]            half_complete,
   input  logic [255:0]           half_tag,
+  input  logic [15:0]            half_retired,
   input  logic                   newest_valid,
   input  logic [15:0]            newest_slot,
+  input  logic                   newest_retired,
   input  logic                   hold_valid,
   input  logic [15:0]            hold_slot,
+  input  logic                   hold_retired,
   output logic                   release_ok,
+
+  output logic                   now_valid,
+  output logic [15:0]            now_slot,
+  output logic                   now_step,
+  input  logic                   seen_valid,
+  input  logic [15:0]            seen_slot,
 
   output logic                   grp_valid,
   output logic                   grp_set,
@@ -85,6 +94,13 @@ module lmus_seq #(
     logic [15:0] distance;
     distance = a - b;
     return distance != 16'd0 && !distance[15];
+  endfunction
+
+  // age of a stored count against the newest count received, read modulo 2^16 (see the ingest)
+  function automatic logic aged(input logic [15:0] now, input logic [15:0] stored);
+    logic [15:0] age;
+    age = now - stored;
+    return age[15];
   endfunction
 
   function automatic logic [4:0] pair_of(input int i, input int j);
@@ -214,6 +230,42 @@ module lmus_seq #(
   always_ff @(posedge in_clk)
     in_data_q <= cmd_data;
 
+  // newest slot count received, from a command that is neither malformed nor old or a header with a good start code
+  logic        now_valid_q;
+  logic [15:0] now_q;
+  logic        take_command;
+  logic        command_beyond;
+  logic        header_beyond;
+  logic        now_clk;
+
+  assign command_beyond = !now_valid_q || newer(in_data_q[63:48], now_q);
+  assign header_beyond  = !now_valid_q || newer(seen_slot, now_q);
+  assign now_step       = (take_command && command_beyond) || (seen_valid && header_beyond);
+
+  lmus_clock_gate u_now_gate (
+    .clk     (clk),
+    .enable  (now_step || core_rst),
+    .scan_en (scan_en),
+    .gclk    (now_clk)
+  );
+
+  // both beyond the newest count lie within 32767 slots above it, so they compare directly
+  always_ff @(posedge now_clk) begin
+    if (core_rst) begin
+      now_valid_q <= 1'b0;
+      now_q       <= 16'd0;
+    end else begin
+      now_valid_q <= 1'b1;
+      if (take_command && command_beyond && !(seen_valid && header_beyond && newer(seen_slot, in_data_q[63:48])))
+        now_q <= in_data_q[63:48];
+      else
+        now_q <= seen_slot;
+    end
+  end
+
+  assign now_valid = now_valid_q;
+  assign now_slot  = now_q;
+
   // checks and identifier copy
   logic [31:0] in_index;
   logic [3:0]  in_n;
@@ -226,6 +278,9 @@ module lmus_seq #(
   logic [63:0] in_ids;
   logic        last_valid_q;
   logic [15:0] last_slot_q;
+  logic        last_retired_q;
+  logic        last_retired;
+  logic        in_beyond;
 
   assign in_index = in_data_q[31:0];
   assign in_n     = in_data_q[35:32];
@@ -240,8 +295,11 @@ module lmus_seq #(
   end
 
   assign in_malformed = in_n > 4'd8 || in_data_q[39:36] != 4'd0 || in_duplicate;
-  assign in_old       = last_valid_q && newer(last_slot_q, in_slot);
+  assign last_retired = last_retired_q || aged(now_q, last_slot_q);
+  assign in_beyond    = now_valid_q && newer(in_slot, now_q);
+  assign in_old       = last_valid_q && !last_retired && !in_beyond && newer(last_slot_q, in_slot);
   assign in_good      = !in_malformed && !in_old;
+  assign take_command = in_valid_q && in_good;
   assign in_count     = in_good ? in_n : 4'd0;
 
   always_comb begin
@@ -258,18 +316,22 @@ module lmus_seq #(
 
   lmus_clock_gate u_last_gate (
     .clk     (clk),
-    .enable  ((in_valid_q && in_good) || core_rst),
+    .enable  (take_command || now_step || core_rst),
     .scan_en (scan_en),
     .gclk    (last_clk)
   );
 
   always_ff @(posedge last_clk) begin
     if (core_rst) begin
-      last_valid_q <= 1'b0;
-      last_slot_q  <= 16'd0;
+      last_valid_q   <= 1'b0;
+      last_slot_q    <= 16'd0;
+      last_retired_q <= 1'b0;
+    end else if (take_command) begin
+      last_valid_q   <= 1'b1;
+      last_slot_q    <= in_slot;
+      last_retired_q <= 1'b0;
     end else begin
-      last_valid_q <= 1'b1;
-      last_slot_q  <= in_slot;
+      last_retired_q <= last_retired;
     end
   end
 
@@ -285,6 +347,7 @@ module lmus_seq #(
   logic [63:0] entry_ids [4];
   logic [3:0]  entry_malformed;
   logic [3:0]  entry_old;
+  logic [3:0]  entry_retired;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic        write;
@@ -297,6 +360,8 @@ module lmus_seq #(
     logic [63:0] ids_q;
     logic        malformed_q;
     logic        old_q;
+    logic        retired_q;
+    logic        retire_clk;
 
     assign write = in_valid_q && write_q == 2'(e);
 
@@ -326,6 +391,22 @@ module lmus_seq #(
     assign entry_ids[e]       = ids_q;
     assign entry_malformed[e] = malformed_q;
     assign entry_old[e]       = old_q;
+
+    lmus_clock_gate u_retire_gate (
+      .clk     (clk),
+      .enable  (write || now_step || core_rst),
+      .scan_en (scan_en),
+      .gclk    (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      if (core_rst || write)
+        retired_q <= 1'b0;
+      else
+        retired_q <= entry_retired[e];
+    end
+
+    assign entry_retired[e] = retired_q || aged(now_q, command_slot_q);
   end
 
   always_ff @(posedge clk) begin
@@ -392,6 +473,7 @@ module lmus_seq #(
   logic [1:0]  set_missing_q;
   logic [1:0]  set_real_q;
   logic [15:0] set_slot_q [2];
+  logic [1:0]  set_retired;
   logic [1:0]  set_outstanding_q [2];
   logic [1:0]  set_end;
   logic        end_pick;
@@ -404,6 +486,7 @@ module lmus_seq #(
   logic [2:0]  head_sub_q;
   logic        next_set_q;
   logic [15:0] head_slot;
+  logic        head_retired;
   logic [3:0]  head_count;
   logic [7:0]  block_ready;
   logic [7:0]  block_left;
@@ -415,6 +498,7 @@ module lmus_seq #(
 
   assign head_valid = count_q != 3'd0;
   assign head_slot  = entry_slot[head_q];
+  assign head_retired = entry_retired[head_q];
   assign head_count = entry_count[head_q];
   assign loading    = state_q[0] == LOADING || state_q[1] == LOADING || load_start;
 
@@ -423,12 +507,15 @@ module lmus_seq #(
 
     logic [3:0] half;
     assign half = 4'(H0) | {3'd0, head_slot[0]};
-    assign block_ready[b] = half_valid[half] && half_complete[half] && half_tag[16*half +: 16] == head_slot;
+    assign block_ready[b] = half_valid[half] && half_complete[half] && !half_retired[half] && !head_retired
+                         && half_tag[16*half +: 16] == head_slot;
     assign block_left[b]  = 4'(b) >= {1'b0, head_sub_q};
   end
 
   assign group_start   = head_valid && !head_started_q && !set_busy[next_set_q] && !set_active_q[next_set_q];
-  assign head_missing  = head_valid && head_started_q && newest_valid && newer(newest_slot, head_slot)
+  // the blocks of a retired slot can no longer arrive
+  assign head_missing  = head_valid && head_started_q
+                      && (head_retired || (newest_valid && !newest_retired && newer(newest_slot, head_slot)))
                       && |(block_left & ~block_ready);
   assign subband_start = head_valid && head_started_q && !head_missing && block_ready[head_sub_q]
                       && (idle[0] || idle[1]) && !loading;
@@ -486,6 +573,27 @@ module lmus_seq #(
       group_slot_q <= head_slot;
 
     assign set_slot_q[s] = group_slot_q;
+
+    logic retired_q;
+    logic retire_clk;
+
+    lmus_clock_gate u_retire_gate (
+      .clk     (clk),
+      .enable  (start_here || now_step || core_rst),
+      .scan_en (scan_en),
+      .gclk    (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      if (core_rst)
+        retired_q <= 1'b0;
+      else if (start_here)
+        retired_q <= head_retired;
+      else
+        retired_q <= set_retired[s];
+    end
+
+    assign set_retired[s] = retired_q || aged(now_q, group_slot_q);
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
@@ -984,19 +1092,26 @@ module lmus_seq #(
   end
 
   // slot release for a held header
+  // A retired slot counts as closed. Its queued groups end with missing_block and read no bank, but a running
+  // group of a retired slot can't be told from another retired slot, so it holds every retired half.
   logic release_q;
+  logic slot_closed;
   logic slot_busy;
 
+  assign slot_closed = hold_retired || (last_valid_q && !last_retired && newer(last_slot_q, hold_slot));
+
   always_comb begin
-    slot_busy = in_valid_q && in_slot == hold_slot;
+    slot_busy = in_valid_q && !hold_retired && !in_beyond && in_slot == hold_slot;
     for (int e = 0; e < 4; e++) begin
       logic [1:0] offset;
       offset = 2'(e) - head_q;
-      if ({1'b0, offset} < count_q && entry_count[e] != 4'd0 && entry_slot[e] == hold_slot)
+      if ({1'b0, offset} < count_q && entry_count[e] != 4'd0 && !hold_retired && !entry_retired[e]
+          && entry_slot[e] == hold_slot)
         slot_busy = 1'b1;
     end
     for (int s = 0; s < 2; s++)
-      if (set_active_q[s] && set_real_q[s] && set_slot_q[s] == hold_slot)
+      if (set_active_q[s] && set_real_q[s]
+          && (hold_retired ? set_retired[s] : !set_retired[s] && set_slot_q[s] == hold_slot))
         slot_busy = 1'b1;
   end
 
@@ -1004,7 +1119,7 @@ module lmus_seq #(
     if (core_rst)
       release_q <= 1'b0;
     else
-      release_q <= hold_valid && last_valid_q && newer(last_slot_q, hold_slot) && !slot_busy;
+      release_q <= hold_valid && slot_closed && !slot_busy;
   end
 
   assign release_ok = release_q;
