@@ -41,7 +41,9 @@
       "+test=axi",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=closed_slot,old_tag,tag_wrap,empty_block",
+      "+test=short_cfg_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -345,6 +345,8 @@ module lmus_tb;
   logic [2:0] block_subband = '0;
   logic [15:0] block_slot = '0;
   logic [7:0] slot_blocks [logic [15:0]];
+  bit scripted = 1'b0;
+  bit dropped_header [MAX_GRAM];
 
   // result positions
   int res_beat = 0;
@@ -570,7 +572,7 @@ module lmus_tb;
         first_gram_cycle = core_cycle;
       last_progress = core_cycle;
       if (gram_block_beat == 0) begin
-        block_good = !header_bad(beat[127:0], 1'b1);
+        block_good = scripted ? !dropped_header[gram_index] : !header_bad(beat[127:0], 1'b1);
         block_subband = beat[18:16];
         block_slot = beat[55:40];
         if (!block_good) begin
@@ -1414,9 +1416,480 @@ module lmus_tb;
     check_registers();
   endtask
 
+  // scripted streams
+  // The slot tests build their streams from the two slots of the workload case with the slot fields rewritten, and
+  // expect the case's results. A group keeps its result when the pool table of its new slot holds the table of its
+  // source slot. The groups of a slot are answered before the slot counts move 32768 slots past it.
+  localparam int BLOCK_BEATS = 35;
+  localparam int SLOT_BEATS = 8 * BLOCK_BEATS;
+  localparam int SOURCE_COMMANDS = 24;
+  localparam int SEND_LIMIT = 6000;
+
+  logic [128:0] source_gram [2 * SLOT_BEATS];
+  logic [63:0] source_cmd [SOURCE_COMMANDS];
+  logic [64:0] source_res [6 * SOURCE_COMMANDS];
+  logic [31:0] source_pool [16];
+  int table_source [4];
+  bit source_loaded = 1'b0;
+
+  task automatic load_source();
+    load_case("workload");
+    if (gram_count != 2 * SLOT_BEATS || cmd_count != SOURCE_COMMANDS)
+      fail("workload case is no longer two slots of eight-user groups");
+    for (int i = 0; i < 2 * SLOT_BEATS; i++) begin
+      source_gram[i] = gram_mem[i][128:0];
+      if (gram_mem[i][128] != (i % BLOCK_BEATS == BLOCK_BEATS - 1) ||
+          (i % BLOCK_BEATS == 0 && (gram_mem[i][18:16] != 3'(i / BLOCK_BEATS) ||
+                                    gram_mem[i][55:40] != 16'(i / SLOT_BEATS))))
+        fail($sformatf("workload case: beat %0d is out of the order of slots and subbands", i));
+    end
+    for (int k = 0; k < SOURCE_COMMANDS; k++) begin
+      source_cmd[k] = cmd_mem[k];
+      if (cmd_mem[k][63:49] != '0 || cmd_mem[k][35:32] != 4'd8 || res_mem[6 * k][30:28] != 3'b000)
+        fail($sformatf("workload case: command %0d is not a good eight-user group of slot 0 or 1", k));
+    end
+    for (int i = 0; i < 6 * SOURCE_COMMANDS; i++)
+      source_res[i] = res_mem[i][64:0];
+    for (int i = 0; i < 16; i++)
+      source_pool[i] = pool_mem[i];
+  endtask
+
+  // The pool tables are taken to be cleared, so a script starts after a core reset.
+  task automatic start_script();
+    scripted = 1'b1;
+    gram_count = 0;
+    cmd_count = 0;
+    res_count = 0;
+    gram_prefix = 0;
+    switch_index = -1;
+    for (int t = 0; t < 4; t++)
+      table_source[t] = -1;
+  endtask
+
+  task automatic copy_pool_table(input int target, input int source);
+    for (int q = 0; q < 4; q++)
+      expect_write(ADDR_POOL + 12'(16 * target + 4 * q), source_pool[4 * source + q], 4'b1111, OKAY);
+    table_source[target] = source;
+  endtask
+
+  // A while loop keeps the simulator from unrolling the copy at every call.
+  task automatic add_beats(input int first, input int beats, input logic [15:0] slot, input bit dropped);
+    logic [128:0] beat;
+    int index;
+    int last;
+    index = first;
+    last = first + beats - 1;
+    while (index <= last) begin
+      beat = source_gram[index];
+      if (index % BLOCK_BEATS == 0)
+        beat[55:40] = slot;
+      beat[128] = beat[128] || index == last;
+      gram_mem[gram_count] = {3'd0, beat};
+      dropped_header[gram_count] = dropped && index == first;
+      gram_count++;
+      index++;
+    end
+  endtask
+
+  task automatic add_block(input int source, input int subband, input logic [15:0] slot, input int beats,
+                           input bit dropped);
+    add_beats(SLOT_BEATS * source + BLOCK_BEATS * subband, beats, slot, dropped);
+  endtask
+
+  task automatic add_slot(input int source, input logic [15:0] slot);
+    add_beats(SLOT_BEATS * source, SLOT_BEATS, slot, 1'b0);
+  endtask
+
+  task automatic add_group(input int source_command, input logic [15:0] slot);
+    logic [63:0] command;
+    int beat;
+    command = source_cmd[source_command];
+    if (table_source[slot % 4] != int'(command[48]))
+      fail($sformatf("bench error: pool table %0d does not hold the table of source slot %0d", slot % 4,
+                     command[48]));
+    command[63:40] = {slot, 8'(cmd_count)};
+    cmd_mem[cmd_count] = command;
+    beat = 0;
+    while (beat < 6) begin
+      res_mem[res_count + beat] = {3'd0, source_res[6 * source_command + beat]};
+      beat++;
+    end
+    res_mem[res_count][23:0] = {command[47:40], slot};
+    cmd_count++;
+    res_count += 6;
+  endtask
+
+  task automatic add_marker(input logic [15:0] slot);
+    logic [7:0] tag;
+    tag = 8'(cmd_count);
+    cmd_mem[cmd_count] = {slot, tag, 4'd0, 4'd0, 32'd0};
+    res_mem[res_count] = {36'd0, 8'd0, tag, slot};
+    for (int i = 1; i < 6; i++)
+      res_mem[res_count + i] = {3'd0, i == 5, 64'd0};
+    cmd_count++;
+    res_count += 6;
+  endtask
+
+  task automatic wait_sent(input string what);
+    longint moved;
+    int beats;
+    int commands;
+    moved = core_cycle;
+    beats = gram_index;
+    commands = cmd_index;
+    while (gram_index < gram_count || cmd_index < cmd_count) begin
+      at_control();
+      if (gram_index != beats || cmd_index != commands) begin
+        moved = core_cycle;
+        beats = gram_index;
+        commands = cmd_index;
+      end
+      if (core_cycle - moved > SEND_LIMIT)
+        fail($sformatf("%s not taken, no Gram beat or command for %0d cycles (Gram beat %0d of %0d, command %0d of %0d)",
+                       what, SEND_LIMIT, gram_index, gram_count, cmd_index, cmd_count));
+    end
+  endtask
+
+  task automatic wait_answered(input string what);
+    longint moved;
+    int beats;
+    wait_sent(what);
+    moved = core_cycle;
+    beats = res_beat;
+    while (!results_done()) begin
+      at_control();
+      if (res_beat != beats) begin
+        moved = core_cycle;
+        beats = res_beat;
+      end
+      if (core_cycle - moved > SEND_LIMIT)
+        fail($sformatf("%s not answered, no result beat for %0d cycles (result beat %0d of %0d)", what, SEND_LIMIT,
+                       res_beat, res_count));
+    end
+  endtask
+
+  task automatic expect_status(input logic [3:0] value, input string what);
+    int response;
+    logic [31:0] data;
+    wait_cycles(8);
+    axi_read(ADDR_STATUS, response, data);
+    if (response != OKAY || data !== {28'd0, value})
+      fail($sformatf("%s: STATUS reads %h (response %0d), expected %h", what, data, response, value));
+  endtask
+
+  task automatic restart_core();
+    at_control();
+    rst_core_n = 1'b0;
+    core_fall = core_cycle;
+    wait_cycles(4);
+    rst_core_n = 1'b1;
+    core_rise = core_cycle;
+    while (core_cycle < core_rise + 3)
+      at_control();
+  endtask
+
+  // slot tests
+  task automatic test_closed_slot();
+    start_script();
+    copy_pool_table(2, 0);
+
+    // commands 32768 slots past the slot that the next header waits on
+    add_slot(0, 2);
+    add_group(0, 2);
+    start_streams();
+    wait_answered("slot 2");
+    add_group(1, 20002);
+    add_marker(32770);
+    wait_sent("commands of slots 20002 and 32770");
+    add_slot(0, 20002);
+    wait_sent("header of slot 20002, held for slot 2,");
+    finish_streams();
+    check_registers();
+
+    // the commands three slots ahead of the stream
+    restart_core();
+    start_script();
+    copy_pool_table(2, 0);
+    copy_pool_table(3, 1);
+    add_slot(0, 2);
+    add_group(2, 2);
+    add_slot(1, 32767);
+    add_group(12, 32767);
+    start_streams();
+    wait_answered("slots 2 and 32767");
+    add_marker(32768);
+    add_marker(32769);
+    add_marker(32770);
+    wait_sent("markers up to slot 32770");
+    add_slot(0, 32768);
+    wait_sent("header of slot 32768, held for slot 2,");
+    add_slot(0, 32770);
+    add_group(3, 32770);
+    finish_streams();
+    check_registers();
+  endtask
+
+  task automatic test_old_tag();
+    start_script();
+    copy_pool_table(2, 0);
+    copy_pool_table(3, 1);
+
+    // a skip of 32766 slots
+    add_slot(0, 10);
+    add_group(0, 10);
+    add_slot(1, 11);
+    add_group(12, 11);
+    start_streams();
+    wait_answered("slots 10 and 11");
+    add_slot(0, 32778);
+    add_group(1, 32778);
+    wait_sent("slot 32778");
+    expect_status(4'b0000, "after the blocks of slot 32778, whose halves held slot 10");
+    add_slot(1, 32779);
+    add_marker(32779);
+    finish_streams();
+    check_registers();
+
+    // every skip under 32766, and half 0 left alone for 32768 slots
+    restart_core();
+    start_script();
+    copy_pool_table(0, 0);
+    copy_pool_table(1, 1);
+    copy_pool_table(3, 1);
+    add_slot(0, 0);
+    add_group(2, 0);
+    add_slot(1, 1);
+    add_group(13, 1);
+    add_slot(1, 32767);
+    add_group(14, 32767);
+    start_streams();
+    wait_answered("slots 0, 1 and 32767");
+    add_slot(0, 32768);
+    add_group(3, 32768);
+    wait_sent("slot 32768");
+    expect_status(4'b0000, "after the blocks of slot 32768, whose halves held slot 0");
+    finish_streams();
+    check_registers();
+  endtask
+
+  task automatic test_tag_wrap();
+    logic [15:0] slots [4] = '{1, 21845, 43691, 65535};
+    start_script();
+    copy_pool_table(0, 0);
+    copy_pool_table(1, 1);
+    copy_pool_table(3, 1);
+
+    // half 0 alone for 65536 slots, the commands kept with the stream
+    add_slot(0, 0);
+    add_group(4, 0);
+    start_streams();
+    wait_sent("slot 0");
+    foreach (slots[i]) begin
+      add_slot(1, slots[i]);
+      add_group(15 + i, slots[i]);
+      wait_sent($sformatf("slot %0d", slots[i]));
+    end
+
+    // other blocks in slot 0, with the table that fits them
+    copy_pool_table(0, 1);
+    add_slot(1, 0);
+    add_group(20, 0);
+    wait_sent("new blocks of slot 0");
+    expect_status(4'b0000, "after the new blocks of slot 0, 65536 slots after the first");
+    finish_streams();
+    check_registers();
+  endtask
+
+  task automatic test_empty_block();
+    start_script();
+    copy_pool_table(0, 0);
+    copy_pool_table(2, 0);
+
+    // a header with gram_last, then a full block of the same subband and slot
+    add_slot(0, 20);
+    add_group(5, 20);
+    add_group(6, 22);
+    for (int b = 0; b < 3; b++)
+      add_block(0, b, 22, BLOCK_BEATS, 1'b0);
+    add_block(0, 3, 22, 1, 1'b0);
+    add_block(1, 3, 22, BLOCK_BEATS, 1'b1);
+    start_streams();
+    wait_sent("slot 20 and the first blocks of slot 22");
+    expect_status(4'b0001, "after a full block of subband 3, slot 22, behind its header with gram_last");
+
+    // the stream goes on with a header
+    for (int b = 4; b < 8; b++)
+      add_block(0, b, 22, BLOCK_BEATS, 1'b0);
+    finish_streams();
+    check_registers();
+  endtask
+
+  // short cfg reset
+  // The sweep places a throughput read at every clk_cfg position from 10 to 41 cycles ahead of a group's last result
+  // beat, which comes a fixed time after the rate unit's weight reads. Each group is offered a fixed time after the
+  // result before it, so the groups run alike, and a position counts once the result shows where the read fell.
+  localparam logic [11:0] ADDR_CUT = ADDR_TPUT + 12'h030;
+  localparam logic [11:0] ADDR_POOL_READ = ADDR_POOL + 12'h01C;
+  localparam logic [11:0] ADDR_POOL_WRITE = ADDR_POOL + 12'h018;
+  localparam logic [31:0] POOL_READ_VALUE = 32'hAAAA_5555;
+  localparam int SWEEP_FIRST = 10;
+  localparam int SWEEP_POSITIONS = 16;
+  localparam int GROUP_GAP = 64;
+
+  longint group_span = 0;
+
+  task automatic start_group(output longint accepted);
+    while (!results_done())
+      at_control();
+    while (packets_done > 0 && core_cycle < done_cycle[packets_done - 1] + GROUP_GAP)
+      at_control();
+    add_group(0, 0);
+    while (cmd_index < cmd_count)
+      at_control();
+    accepted = core_cycle;
+  endtask
+
+  // The read is offered to the first clk_cfg edge from first_edge on. The pin falls just after that edge and rises
+  // just after the second edge from it, and the next access is offered while the port is still in reset.
+  task automatic cut_throughput_read(input longint first_edge, input bit next_write, input logic [31:0] value,
+                                     output longint offered, output int response, output logic [31:0] data);
+    longint edge_index;
+    while (!(clk_cfg && core_cycle + 2 >= first_edge))
+      at_control();
+    axi_lock();
+    at_cfg_drive();
+    read_open = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_araddr = ADDR_CUT;
+    axi_rready = 1'b1;
+    edge_index = cfg_cycle + 1;
+    while (cfg_cycle < edge_index)
+      at_control();
+    rst_cfg_n = 1'b0;
+    cfg_fall = cfg_cycle;
+    offered = core_cycle;
+    repeat (2)
+      at_cfg_drive();
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    read_open = 1'b0;
+    while (cfg_cycle < cfg_fall + 2)
+      at_control();
+    rst_cfg_n = 1'b1;
+    cfg_rise = cfg_cycle;
+    axi_busy = 1'b0;
+    if (next_write) begin
+      axi_write(ADDR_POOL_WRITE, value, 4'b1111, response);
+      data = '0;
+    end else begin
+      axi_read(ADDR_POOL_READ, response, data);
+    end
+  endtask
+
+  task automatic sweep_cut_reads(input bit next_write);
+    bit covered [SWEEP_POSITIONS];
+    int position;
+    int trials;
+    int response;
+    int lead;
+    longint accepted;
+    longint first_edge;
+    longint offered;
+    logic [31:0] value;
+    logic [31:0] data;
+    string outcome;
+    for (int i = 0; i < SWEEP_POSITIONS; i++)
+      covered[i] = 1'b0;
+    trials = 0;
+    forever begin
+      position = -1;
+      for (int i = SWEEP_POSITIONS - 1; i >= 0; i--) begin
+        if (!covered[i])
+          position = i;
+      end
+      if (position < 0)
+        break;
+      if (trials == 2 * SWEEP_POSITIONS)
+        fail($sformatf("bench error: the cut reads never reached %0d cycles ahead of the last result beat",
+                       SWEEP_FIRST + 2 * position));
+
+      // the cut read, the next access and the group's result
+      start_group(accepted);
+      first_edge = accepted + group_span - longint'(SWEEP_FIRST + 2 * position + 1);
+      value = 32'h1234_0000 + 32'(trials);
+      cut_throughput_read(first_edge, next_write, value, offered, response, data);
+      outcome = "";
+      if (next_write) begin
+        if (response != OKAY)
+          outcome = $sformatf("the write of %h to 0x%03h offered in the reset answered %0d", value, ADDR_POOL_WRITE,
+                              response);
+        axi_read(ADDR_POOL_WRITE, response, data);
+        if (outcome == "" && (response != OKAY || data !== value))
+          outcome = $sformatf("the write of %h to 0x%03h offered in the reset was lost, the word reads %h (response %0d)",
+                              value, ADDR_POOL_WRITE, data, response);
+      end else if (response != OKAY || data !== POOL_READ_VALUE) begin
+        outcome = $sformatf("the read of 0x%03h offered in the reset gave %h (response %0d), expected %h",
+                            ADDR_POOL_READ, data, response, POOL_READ_VALUE);
+      end
+      while (!results_done())
+        at_control();
+      lead = int'(done_cycle[packets_done - 1] - offered);
+      group_span = done_cycle[packets_done - 1] - accepted;
+      if (outcome != "")
+        fail($sformatf("two-edge cfg reset against a read of 0x%03h offered %0d cycles ahead of the group's last result beat: %s",
+                       ADDR_CUT, lead, outcome));
+      if (lead >= SWEEP_FIRST && lead < SWEEP_FIRST + 2 * SWEEP_POSITIONS)
+        covered[(lead - SWEEP_FIRST) / 2] = 1'b1;
+      trials++;
+    end
+    $display("cut reads ahead of %s: %0d groups", next_write ? "writes" : "reads", trials);
+  endtask
+
+  task automatic test_short_cfg_reset();
+    longint accepted;
+    start_script();
+    copy_pool_table(0, 0);
+    add_slot(0, 0);
+    start_streams();
+    wait_sent("slot 0");
+    expect_write(ADDR_POOL_READ, POOL_READ_VALUE, 4'b1111, OKAY);
+
+    // a group alone, for the time from its command to its last result beat
+    start_group(accepted);
+    while (!results_done())
+      at_control();
+    group_span = done_cycle[packets_done - 1] - accepted;
+
+    sweep_cut_reads(1'b0);
+    sweep_cut_reads(1'b1);
+    finish_streams();
+    check_registers();
+  endtask
+
+  // The source is read and the throughput table written once a run.
+  task automatic run_script(input string name);
+    if (!source_loaded) begin
+      set_pace(0, 0, 100, 0, 0);
+      load_source();
+      for (int u = 0; u < 256; u++)
+        expect_write(ADDR_TPUT + 12'(4 * u), tput_mem[u], 4'b1111, OKAY);
+      source_loaded = 1'b1;
+    end
+    case (name)
+      "closed_slot": test_closed_slot();
+      "old_tag": test_old_tag();
+      "tag_wrap": test_tag_wrap();
+      "empty_block": test_empty_block();
+      "short_cfg_reset": test_short_cfg_reset();
+    endcase
+  endtask
+
   // main
   initial begin : main
     int seed;
+    string test_list;
+    string tests [$];
+    int first;
     for (int p = 0; p < MAX_CMD; p++)
       packet_cycle[p] = 0;
     for (int p = 0; p < MAX_CMD + 16; p++)
@@ -1427,8 +1900,15 @@ module lmus_tb;
       half_tag[i] = '0;
       half_tag_valid[i] = 1'b0;
     end
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     if ($value$plusargs("seed=%d", seed)) begin
       gram_random = gram_random ^ 32'(seed);
       cmd_random = cmd_random ^ 32'(seed);
@@ -1450,18 +1930,26 @@ module lmus_tb;
     cfg_checks = 1'b1;
     last_progress = core_cycle;
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "backpressure": test_backpressure();
-      "slots": test_slots();
-      "pool": test_pool();
-      "axi": test_axi();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "errors": test_errors();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // a list of tests runs them in turn, with a core reset between them
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      scripted = 1'b0;
+      if (t > 0)
+        restart_core();
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "backpressure": test_backpressure();
+        "slots": test_slots();
+        "pool": test_pool();
+        "axi": test_axi();
+        "core_reset": test_core_reset();
+        "cfg_reset": test_cfg_reset();
+        "errors": test_errors();
+        "closed_slot", "old_tag", "tag_wrap", "empty_block", "short_cfg_reset": run_script(test_name);
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     pass();
   end
 
