@@ -1724,6 +1724,40 @@ module lmus_tb;
     check_registers();
   endtask
 
+  task automatic test_stream_ahead();
+    start_script();
+    copy_pool_table(0, 0);
+
+    // a group 10000 slots past the newest header and 40000 past the last command
+    add_marker(0);
+    start_streams();
+    wait_answered("marker of slot 0");
+    add_slot(0, 30000);
+    wait_sent("slot 30000");
+    add_group(7, 40000);
+    wait_sent("group of slot 40000");
+    expect_status(4'b0000, "after a group of slot 40000 behind the blocks of slot 30000 and a marker of slot 0");
+    add_slot(0, 40000);
+    finish_streams();
+    check_registers();
+
+    // the last command 32767 slots below the newest header, the next command 32767 above it
+    restart_core();
+    start_script();
+    copy_pool_table(2, 0);
+    add_marker(0);
+    start_streams();
+    wait_answered("marker of slot 0");
+    add_slot(1, 32767);
+    wait_sent("slot 32767");
+    add_group(8, 65534);
+    wait_sent("group of slot 65534");
+    expect_status(4'b0000, "after a group of slot 65534 behind the blocks of slot 32767 and a marker of slot 0");
+    add_slot(0, 65534);
+    finish_streams();
+    check_registers();
+  endtask
+
   // short cfg reset
   // The sweep places a throughput read at every clk_cfg position from 10 to 41 cycles ahead of a group's last result
   // beat, which comes a fixed time after the rate unit's weight reads. Each group is offered a fixed time after the
@@ -1880,6 +1914,7 @@ module lmus_tb;
       "old_tag": test_old_tag();
       "tag_wrap": test_tag_wrap();
       "empty_block": test_empty_block();
+      "stream_ahead": test_stream_ahead();
       "short_cfg_reset": test_short_cfg_reset();
     endcase
   endtask
@@ -1946,7 +1981,7 @@ module lmus_tb;
         "core_reset": test_core_reset();
         "cfg_reset": test_cfg_reset();
         "errors": test_errors();
-        "closed_slot", "old_tag", "tag_wrap", "empty_block", "short_cfg_reset": run_script(test_name);
+        "closed_slot", "old_tag", "tag_wrap", "empty_block", "stream_ahead", "short_cfg_reset": run_script(test_name);
         default: fail({"unknown test ", test_name});
       endcase
     end
