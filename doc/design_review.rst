@@ -474,7 +474,7 @@ the flow was run for release. The reviewer ran each case on a copy of the model.
      - The rule is stated at the block, against the newest count when the block takes each count, with the moment of
        taking given for headers and commands. A sufficient rule for two sources is added: each skips less than 32767
        slots, and the last header and the last command sent are for slots less than 32768 apart. The example breaks it.
-     - model test ``count_outside_window``; bench runs ``slot_*``
+     - model test ``count_outside_window``; bench runs ``closed_slot``, ``old_tag`` and ``tag_wrap``
    * - SC2
      - A group whose blocks are all present computes, or ends with ``missing_block`` when markers retire its slot
        before it starts; the outcome depends on timing.
@@ -495,7 +495,7 @@ the flow was run for release. The reviewer ran each case on a copy of the model.
      - moderate
      - ``now_slot`` and the retired flags are at the boundaries. A count reads retired when its flag is set or its age
        at the present ``now_slot`` is 32768 or more, so a tag written late still reads retired.
-     - bench runs ``slot_*``; unit boundaries in the specification
+     - bench runs ``closed_slot``, ``old_tag`` and ``tag_wrap``; unit boundaries in the specification
    * - SC5
      - The window did not say which counts it binds; the model refused a beat without the start code whose slot field
        lay outside it.
