@@ -331,7 +331,7 @@ Every other target of release 1.0 stays at its limit in both grades.
      - at most 7.07 mW
      - 7.07 mW
    * - placed cells (``placed_cells``)
-     - at most 55,500
+     - at most 55,500, 57,472 with the spares and the slot-count flags (Spare cells)
      - 58,782
    * - setup slack, ``func`` at SS (``setup_slack_func_SS_ns``)
      - at least +40 ps
@@ -681,8 +681,8 @@ on its site's tie net, every output open, nothing else on a tie net, each flop's
 through the tree builder's buffers alone, and each gate's clock traced back to the clock port that the plan names. It
 then reports, and holds to the limits above, the distance from any core site to the nearest spare of each kind and each
 unit's figures for a whole fix. It runs in ``make signoff`` on the final layout of each grade and in continuous
-integration on the placed layout of each grade. The cell goal of ``lmus`` rises by the 972 spares, to 56,472 placed
-cells.
+integration on the placed layout of each grade. The cell goal of ``lmus`` rises by the 972 spares, and by 1,000 for
+the slot-count flags (974 synthesized cells, Unit boundaries), to 57,472 placed cells.
 
 Power grid
 ~~~~~~~~~~
