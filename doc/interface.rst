@@ -194,11 +194,11 @@ the last header and the last command sent are for slots less than 32768 apart at
 the other goes on must therefore resume within that distance, or after a core reset.
 
 A stored count is retired once ``n`` is 32768 or more slots past it. This applies to the tag of each half, the newest
-header seen, the last accepted command and the slot of each queued or running group. A retired count is older than
-every count that is not retired, and equal to none of them. A good header is therefore never stale against a retired
-tag, and a retired slot is closed. A group whose slot is retired before its last subband has started ends with
-``missing_block``. This needs commands 32768 slots ahead of a waiting group, and whether such a group is computed or ends
-so depends on timing. A running group of a retired slot holds every half whose tag is retired until it has ended.
+header seen, the last accepted command and the slot of each queued or running group. A retired count is older than every
+count that is not retired, and equal to none of them. A good header is therefore never stale against a retired tag, and
+a retired slot is closed. A group whose slot is retired before its last subband has started ends with ``missing_block``.
+This needs commands 32768 slots ahead of a waiting group, and whether such a group is computed or ends so depends on
+timing. A running group of a retired slot holds every half whose tag is retired until it has ended.
 
 A bank write that meets a loader read of the same bank waits one cycle, and ``gram_ready`` is low while it waits.
 
@@ -368,11 +368,11 @@ accepts or offers a transfer while the logic behind it is in reset.
      - effect
    * - ``rst_core_n``
      - empties the command queue and every context, clears all bank tags and block-complete flags, forgets the last
-       accepted slot and the newest header seen, drops a partly received Gram block and a partly sent result packet,
-       clears the pool tables, ``STATUS`` and ``RESULTS``. ``gram_ready``, ``cmd_ready`` and ``res_valid`` are low. The
-       Gram banks and the throughput table keep their contents. AXI accesses to the core-domain registers and tables
-       complete with SLVERR; ``ID`` still reads. An access that meets either edge of the window may complete with OKAY
-       or SLVERR, and a write answered SLVERR may have taken effect.
+       accepted slot, the newest header seen and the newest slot count received, drops a partly received Gram block and
+       a partly sent result packet, clears the pool tables, ``STATUS`` and ``RESULTS``. ``gram_ready``, ``cmd_ready``
+       and ``res_valid`` are low. The Gram banks and the throughput table keep their contents. AXI accesses to the
+       core-domain registers and tables complete with SLVERR; ``ID`` still reads. An access that meets either edge of
+       the window may complete with OKAY or SLVERR, and a write answered SLVERR may have taken effect.
    * - ``rst_cfg_n``
      - resets the AXI4-Lite port and the configuration side of the bridge. Every AXI ready and valid output is low. The
        core keeps running on the tables it holds. An access in flight when the reset arrives may or may not be completed
