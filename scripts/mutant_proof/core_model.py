@@ -15,7 +15,8 @@ import sys
 # signals from the rest of the block into the five units
 INPUTS = [
     ("cmd_valid", 1), ("cmd_data", 64), ("half_valid", 16), ("half_complete", 16), ("half_tag", 256),
-    ("newest_valid", 1), ("newest_slot", 16), ("hold_valid", 1), ("hold_slot", 16), ("set_busy", 2),
+    ("half_retired", 16), ("newest_valid", 1), ("newest_slot", 16), ("newest_retired", 1), ("hold_valid", 1),
+    ("hold_slot", 16), ("hold_retired", 1), ("seen_valid", 1), ("seen_slot", 16), ("set_busy", 2),
     ("pt_we", 1), ("pt_addr", 4), ("pt_wdata", 32), ("pt_wstrb", 4), ("wr_valid", 1), ("wr_bank", 3),
     ("wr_addr", 8), ("wr_data", 64), ("bank_rdata", 512),
 ]
@@ -107,6 +108,9 @@ module core_model (
 
   logic        release_ok;
   logic        wr_ready;
+  logic        now_valid;
+  logic [15:0] now_slot;
+  logic        now_step;
 
 {body}
   assign observed = {{{", ".join(name for name, _ in OUTPUTS)}}};

@@ -30,5 +30,8 @@ simplemap
 dffunmap
 aigmap
 opt_clean
+# a constant that the reader left undefined is free too
+setundef -anyseq
+opt_clean
 stat
 write_aiger -zinit -map model.aim model.aig
