@@ -732,10 +732,13 @@ mean arrival, close to the mean that the input delays count from. The memories h
 leaf, between 55 ps before and 25 ps after the mean, because their 50 ps of hold matter more than the setup that they
 have spare. At 800 MHz the twins copy the tree buffer, which kept 400 hold buffers off the port and memory inputs of
 a block that must stay under its cell ceiling; at 1 GHz they are the smallest clock buffer, which clocks the early
-sinks later but saved about 0.06 mW of clock power where power binds (runs/17-grade-1g-closure.rst). The latest registers lie 10 to 15 ps after the mean, so the spread stays near 65 ps in the worst
+sinks later but saved about 0.06 mW of clock power where power binds (runs/17-grade-1g-closure.rst). A 1 GHz twin
+that clocks a memory gate is a ``BUFx12f`` of the SLVT flavor instead, since the gates of the banks on the east side
+can stand 120 um from the leaf that they hang above, and the small twin put their clocks 85 to 99 ps from the
+registers' earliest (runs/20-release-1.4.rst). The latest registers lie 10 to 15 ps after the mean, so the spread stays near 65 ps in the worst
 case and leaves about 15 ps for routing. Both grades stay inside the limit (``make clock-tree-final`` on the release
-layouts, runs/19-release-1.3.rst, with the spare clock gates among the sinks): at SS 54.6 ps among the registers and
-with the memories at 800 MHz, and 29.4 ps and 34.6 ps at 1 GHz.
+layouts, runs/20-release-1.4.rst, with the spare clock gates among the sinks): at SS 51.5 ps among the registers and
+with the memories at 800 MHz, and 40.8 ps and 59.8 ps at 1 GHz.
 
 ``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
 ``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the

@@ -125,6 +125,9 @@ proc attach_macro_clocks {detached port} {
             set net [[[$driver getInst] findITerm A] getNet]
         }
         set net [early_branch $net]
+        if {$::memory_twin ne "copy"} {
+            [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $::memory_twin]
+        }
         $clock_pin connect $net
         $gate setLocation [expr {$px + $outside * $dbu}] $py
         $gate setPlacementStatus PLACED

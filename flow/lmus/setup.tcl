@@ -139,6 +139,9 @@ set crossing_registers {u_axil.*}
 # and kept 400 hold buffers off the port and memory inputs; at 1 GHz the smallest clock buffer, which saved about
 # 0.06 mW of clock power, the grade's binding target
 set early_twin [dict get {lmus copy lmus_1g BUFx4_ASAP7_75t_L} $grade]
+# at 1 GHz a twin that clocks a memory gate is a strong SLVT buffer, since the gates of the east strip's banks can
+# stand 120 um from the leaf they hang above, and the small twin put their clocks 85 to 99 ps from the registers
+set memory_twin [dict get {lmus copy lmus_1g BUFx12f_ASAP7_75t_SL} $grade]
 set clock_delay_cell BUFx2_ASAP7_75t_L
 # setup repair at the clock-tree and routing stages keeps the 3 ps that extraction took from the global-route
 # estimate at the worst of the paths within 60 ps, and at 800 MHz the specification's +40 ps at SS above that
