@@ -261,6 +261,35 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - not recorded
      - 0 (59 of 294 windows)
      - 9,072 um2, 57.4%; 9,268 um2, 58.2%
+   * - `release 1.4 record <20-release-1.4.rst>`_
+     - 0fa7563 (tree)
+     - GDS and views of both grades, whole sign-off with ``--record``: SIGNOFF PASS for ``lmus`` and ``lmus_1g``
+     - +92.6 and +30.0
+     - 0
+     - +7.8 and +6.0
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,163 um2, 57.8%; 9,471 um2, 59.0%
+   * - `release 1.4, first run <20-release-1.4.rst>`_
+     - 4ce5888
+     - GDS and views of both grades from a clean checkout, ``--release``: SIGNOFF PASS for both, 29 passed each; own
+       checks failed: the 1 GHz clock tree (memories 84.6 ps), the 800 MHz integration trial (5.4 ps), both mutant proofs
+     - +92.6 and +30.0
+     - 0
+     - +7.8 and +6.0
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,163 um2, 57.8%; 9,471 um2, 59.0%
+   * - `release 1.4 <20-release-1.4.rst>`_
+     - 8aeb027
+     - GDS and views of both grades from a clean checkout, ``--release``: SIGNOFF PASS for both, 29 passed each;
+       every own check of both grades but the 800 MHz integration trial (5.4 ps over its 5 ps)
+     - +92.6 and +28.1
+     - 0
+     - +7.8 and +5.8
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,163 um2, 57.8%; 9,425 um2, 58.8%
 
 RTL freeze
 ----------
@@ -271,5 +300,6 @@ on, an RTL change needs a reason from a report, a review or a failing test, name
 runs in continuous integration. The one change since is the elaboration stop for ``LANES`` outside 2 to 3 (849a009),
 which adds no logic: synthesis gives the same netlist. Release 1.1 changed it for the memory and reciprocal clock gates,
 and release 1.2 for the clock gates of the lane-issue registers, the ingest's half flags and the pool table's write
-request, and for the pivot unit's position 7 (runs/17-grade-1g-closure.rst), each with its reason in its commit
-message.
+request, and for the pivot unit's position 7 (runs/17-grade-1g-closure.rst), and release 1.4 for the slot-count
+window and retired flags, the header with ``gram_last`` and the bridge request after a configuration reset
+(runs/20-release-1.4.rst), each with its reason in its commit message.
