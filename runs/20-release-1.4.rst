@@ -177,5 +177,5 @@ Every run used a clean clone with the folder of locked limits and the locked tes
   the memories at SS (40.8 among the registers), its integration trial within 5 ps. The 800 MHz layout came out as in
   the first run, with its integration trial failed as above. In the release run the bounded rules check of survivor 14 passed to 40
   cycles with its bad mutant caught, and the bounded equivalence passed to 44 cycles (24 minutes, Kissat). The bad
-  mutant's equivalence, the last step, was still running when this record was written; in a development run beside the
-  release run it was undecided within its 3600 s, so its result is not recorded and it counts as not passed.
+  mutant's equivalence, the last step, was undecided within its 3600 s, as in a development run beside the release
+  run, so that check failed and the run exited 2.
