@@ -29,7 +29,10 @@ read_sdc -read_dir /opt/signoff [dict get $mode_sdc func]
 # kept clock gates, also those held open
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -stages $out/stages
+# effort by grade: at 1 GHz the default effort misses the clock by 4% by its own estimate and spends area on the
+# miss; high effort comes within 1% with 1% less area (runs/21-synthesis-effort-1g.rst)
+set effort [dict get {lmus medium lmus_1g high} $::env(LMUS_GRADE)]
+synthesize -effort $effort -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
