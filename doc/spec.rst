@@ -637,9 +637,14 @@ takes six sites among the candidates beside its own registers: the one nearest t
 time the one farthest, in x plus y, from every site already taken. Four of each unit's six carry a ``clk_core`` flop
 group, so every clock gate of the spares stands among registers, where the tree has leaves close by. Then 24 more
 sites of gates alone are taken in the same way over all candidates. With six of the flop groups on those farthest
-sites, the 800 MHz tree took about 40 buffers and 0.2 mW more (runs/19-release-1.3.rst). The four ``clk_cfg`` groups stand at the sites beside the ``clk_cfg`` registers, which all belong
-to the AXI bridge and its reset synchronizer: the site nearest their median first, then each time the one farthest from
-those taken.
+sites, the 800 MHz tree took about 40 buffers and 0.2 mW more (runs/19-release-1.3.rst). Where a core site outside
+the macros then lies more than 75 um, in x plus y, from every ``clk_core`` flop group's site, a group moves to the site
+without one that lies nearest that core site, taken from the site whose loss leaves the farthest core site nearest,
+until none lies so far (``spare_flop_reach``). At 800 MHz no group moves. At 1 GHz in release 1.4 the east strip beside
+bank 5 lay 81 um from every group, and one of the AXI bridge's four groups moved to a site of gates alone there
+(runs/21-synthesis-effort-1g.rst). The four ``clk_cfg`` groups stand at the sites beside the ``clk_cfg`` registers,
+which all belong to the AXI bridge and its reset synchronizer: the site nearest their median first, then each time the
+one farthest from those taken.
 
 At 60 sites over 11,000 um2, each site stands for about 180 um2, and the six sites of a fix lie within about 23 um of
 a register inside the logic, in x plus y, since a diamond of that radius covers 6 x 180 um2. At a straight edge of the

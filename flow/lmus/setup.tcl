@@ -119,6 +119,9 @@ set spare_min_cells 40
 # clear of the macro halos and the slice band by this much, and of the core's edge
 set spare_keepout 1.0
 set spare_edge 1.5
+# every core site outside the macros within this of a clk_core flop group's site, in x plus y: the spare plan's 75 um,
+# which make spare-check then measures from the flops themselves
+set spare_flop_reach 75.0
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -162,6 +162,71 @@ set widest 0
 foreach distance $nearest { set widest [expr {max($widest, $distance)}] }
 puts [format "spares: %d sites, every candidate within %.1f um of one, in x and y" $spare_sites [expr {$widest / $dbu}]]
 
+# every core site outside the macros within reach of a clk_core flop group: while one lies farther than
+# spare_flop_reach from every group's site, in x plus y, a group moves to the site without one that is nearest it,
+# taken from the site whose loss leaves the farthest core site nearest (the first such site on a tie)
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set core_points {}
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $pitch} {
+    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $pitch} {
+        set inside 0
+        foreach box $macro_boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1; break }
+        }
+        if {!$inside} { lappend core_points [list $x $y] }
+    }
+}
+proc spare_flop_worst {sites} {
+    set worst 0
+    set worst_point {}
+    foreach point $::core_points {
+        set distance Inf
+        foreach index $sites { set distance [expr {min($distance, [spare_distance $point [lindex $::chosen $index]])}] }
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_point $point
+        }
+    }
+    list $worst $worst_point
+}
+set flop_reach [expr {round($spare_flop_reach * $dbu)}]
+lassign [spare_flop_worst $core_flop_sites] worst worst_point
+while {$worst > $flop_reach} {
+    set target -1
+    set target_distance Inf
+    for {set index 0} {$index < [llength $chosen]} {incr index} {
+        if {$index in $core_flop_sites} continue
+        set distance [spare_distance $worst_point [lindex $chosen $index]]
+        if {$distance < $target_distance} {
+            set target $index
+            set target_distance $distance
+        }
+    }
+    set best {}
+    set best_worst $worst
+    foreach index $core_flop_sites {
+        set trial [lsort -integer [concat [lsearch -all -inline -not -exact $core_flop_sites $index] $target]]
+        lassign [spare_flop_worst $trial] trial_worst
+        if {$trial_worst < $best_worst} {
+            set best $trial
+            set best_worst $trial_worst
+            set moved $index
+        }
+    }
+    if {![llength $best]} {
+        error [format "spares: no move of a clk_core flop group brings a core site within %.1f um of one" $spare_flop_reach]
+    }
+    puts [format "spares: a core site lay %.1f um from every clk_core flop group; the group of site %d moves to site %d" \
+        [expr {$worst / double($dbu)}] $moved $target]
+    set core_flop_sites $best
+    lassign [spare_flop_worst $core_flop_sites] worst worst_point
+}
+puts [format "spares: every core site within %.1f um of a clk_core flop group's site, in x and y" \
+    [expr {$worst / double($dbu)}]]
+
 # clk_cfg flop groups at the sites beside the registers of that clock, spread out in the same way
 set cfg_squares [dict create]
 set cfg_xs {}
