@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # tree from the southwest pins, memories off
 set detached [detach_macro_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$clock_leaf_options \
+    {*}$clock_tree_options
 attach_macro_clocks $detached clk_core
 
 # chains again in the order of the tree's leaves

@@ -126,6 +126,8 @@ set spare_flop_reach 75.0
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# the tree's sink clusters and their drivers, by grade
+set clock_leaf_options [dict get {lmus {} lmus_1g {-sink_clustering_buffer BUFx8_ASAP7_75t_L}} $grade]
 # the tree builder's bound holds a reserve for routing inside it, so it sits below the 80 ps limit
 set clock_skew_bound 60
 set clock_root_rule spaced_root
