@@ -20,18 +20,18 @@ lmus,wire_length_um,471405
 lmus_1g,bench_group_cycles,640
 lmus_1g,bench_power_from_ns,5276
 lmus_1g,bench_power_to_ns,19356
-lmus_1g,cell_area_um2,9471.28
+lmus_1g,cell_area_um2,9286.77
 lmus_1g,core_area_um2,26382.8
 lmus_1g,die_area_um2,27835.5
 lmus_1g,die_aspect,1.50079
 lmus_1g,excepted_endpoints,8
 lmus_1g,exceptions,8
-lmus_1g,hold_slack_ns,0.005983
+lmus_1g,hold_slack_ns,0.004733
 lmus_1g,max_delays_ns,13
 lmus_1g,period_ns,1
-lmus_1g,power_mw,37.9648
-lmus_1g,power_outside_macros_mw,8.63561
-lmus_1g,setup_slack_ns,0.029997
-lmus_1g,synth_cells,52003
+lmus_1g,power_mw,38.0831
+lmus_1g,power_outside_macros_mw,8.75809
+lmus_1g,setup_slack_ns,0.029958
+lmus_1g,synth_cells,50124
 lmus_1g,timed_endpoints,42332
-lmus_1g,wire_length_um,474995
+lmus_1g,wire_length_um,467878
