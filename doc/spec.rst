@@ -545,7 +545,9 @@ scan-inserted netlist (every flop as its scan twin) plus the nine macros, over t
 The trial placement run (runs/01-trial-placement.rst) gave 8,259 um2 of cells and 5,969 um2 of macros, so the core is
 131.868 by 200.070 um and the die 136.188 by 204.390 um (aspect 1.5008). This outline was frozen with the RTL, so the
 flow keeps its core width for any later netlist (``frozen_core_width``), and the starting utilization moves with the
-netlist instead.
+netlist instead. ``make check-floorplan`` holds it within one point of 54%. The release 1.4 netlists give 54.5% at
+800 MHz and 54.6% at 1 GHz, where synthesis runs at high effort: at the default effort the 1 GHz netlist missed the
+clock by its synthesis estimate, spent area on it and reached 55.05% (runs/21-synthesis-effort-1g.rst).
 
 ::
 
@@ -740,10 +742,13 @@ a block that must stay under its cell ceiling; at 1 GHz they are the smallest cl
 sinks later but saved about 0.06 mW of clock power where power binds (runs/17-grade-1g-closure.rst). A 1 GHz twin
 that clocks a memory gate is a ``BUFx12f`` of the SLVT flavor instead, since the gates of the banks on the east side
 can stand 120 um from the leaf that they hang above, and the small twin put their clocks 85 to 99 ps from the
-registers' earliest (runs/20-release-1.4.rst). The latest registers lie 10 to 15 ps after the mean, so the spread stays near 65 ps in the worst
-case and leaves about 15 ps for routing. Both grades stay inside the limit (``make clock-tree-final`` on the release
-layouts, runs/20-release-1.4.rst, with the spare clock gates among the sinks): at SS 51.5 ps among the registers and
-with the memories at 800 MHz, and 40.8 ps and 59.8 ps at 1 GHz.
+registers' earliest (runs/20-release-1.4.rst). At 1 GHz a ``BUFx8`` drives each sink cluster
+(``clock_leaf_options``): left to choose, the tree builder drove 212 of its clusters with ``BUFx12f`` in one run, and
+the clock's cells drew 0.33 mW more than in the layout of 8aeb027, where power binds
+(runs/21-synthesis-effort-1g.rst). The latest registers lie 10 to 15 ps after the mean, so the spread stays near 65 ps
+in the worst case and leaves about 15 ps for routing. Both grades stay inside the limit (``make clock-tree-final`` on
+the release layouts, runs/20-release-1.4.rst and runs/21-synthesis-effort-1g.rst, with the spare clock gates among the
+sinks): at SS 51.5 ps among the registers and with the memories at 800 MHz, and 39.2 ps and 47.8 ps at 1 GHz.
 
 ``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
 ``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the

@@ -290,6 +290,46 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - not recorded
      - 0 (59 of 294 windows)
      - 9,163 um2, 57.8%; 9,425 um2, 58.8%
+   * - `1 GHz at high effort <21-synthesis-effort-1g.rst>`_
+     - af0088e
+     - GDS and views of ``lmus_1g``, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed; ``make spare-check``
+       missed (a core site 78.2 um from the nearest spare flop)
+     - +29.7
+     - 0
+     - +5.1
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,255 um2
+   * - `1 GHz, spare flop reach <21-synthesis-effort-1g.rst>`_
+     - 5492037
+     - GDS and views of ``lmus_1g``, whole sign-off with ``--record``: SIGNOFF FAIL, power outside the memories
+       9.01 mW against 8.84; every own check passed
+     - +26.0
+     - 0
+     - +8.0
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,243 um2
+   * - `1 GHz, cluster drivers <21-synthesis-effort-1g.rst>`_
+     - 704f9e3
+     - GDS and views of ``lmus_1g``, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed, 8.76 mW outside the
+       memories; every own check passed
+     - +30.0
+     - 0
+     - +4.7
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,287 um2, 58.3%
+   * - `release 1.4 at 9028129 <21-synthesis-effort-1g.rst>`_
+     - 9028129
+     - GDS and views of both grades from a clean checkout, ``--release`` without the two bounded equivalence steps:
+       SIGNOFF PASS for both, 29 passed each; every own check but the 800 MHz integration trial (5.4 ps over its 5 ps)
+     - +92.6 and +30.0
+     - 0
+     - +7.8 and +4.7
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,163 um2, 57.8%; 9,287 um2, 58.3%
 
 RTL freeze
 ----------
