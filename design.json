@@ -42,7 +42,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=errors",
-      "+test=closed_slot,old_tag,tag_wrap,empty_block,stream_ahead",
+      "+test=closed_slot,old_tag,tag_wrap,empty_block,stream_ahead,held_wrap",
       "+test=short_cfg_reset"
     ]
   },

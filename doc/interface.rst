@@ -194,11 +194,12 @@ the last header and the last command sent are for slots less than 32768 apart at
 the other goes on must therefore resume within that distance, or after a core reset.
 
 A stored count is retired once ``n`` is 32768 or more slots past it. This applies to the tag of each half, the newest
-header seen, the last accepted command and the slot of each queued or running group. A retired count is older than every
-count that is not retired, and equal to none of them. A good header is therefore never stale against a retired tag, and
-a retired slot is closed. A group whose slot is retired before its last subband has started ends with ``missing_block``.
-This needs commands 32768 slots ahead of a waiting group, and whether such a group is computed or ends so depends on
-timing. A running group of a retired slot holds every half whose tag is retired until it has ended.
+header seen, the slot of a checked header that waits to be accepted, the last accepted command and the slot of each
+queued or running group. A retired count is older than every count that is not retired, and equal to none of them. A
+good header is therefore never stale against a retired tag, and a retired slot is closed. A group whose slot is retired
+before its last subband has started ends with ``missing_block``. This needs commands 32768 slots ahead of a waiting
+group, and whether such a group is computed or ends so depends on timing. A running group of a retired slot holds every
+half whose tag is retired until it has ended.
 
 A bank write that meets a loader read of the same bank waits one cycle, and ``gram_ready`` is low while it waits.
 

@@ -412,13 +412,14 @@ results leave in command order. ``grp_valid``, ``piv_valid`` and ``end_valid`` m
 sets. A group's ``grp_valid`` comes before its pivots, and its ``end_valid`` after them.
 
 The sequencer keeps the newest slot count received, ``now_slot``, and every stored count (the tags of the 16 halves, the
-newest header, the last accepted command, the four queue entries and the two result sets) has a retired flag beside it.
-A count is newer than ``now_slot`` by at most 32767 when it is received, so ``now_slot`` moves less than 32768 slots at a
-step. Each flag is taken at every step, and while it is clear the count's age ``(now_slot - count) mod 2^16`` is exact,
-so its top bit marks the count retired. A received count is compared with a stored one through ``now_slot``: a count
-newer than ``now_slot`` is newer than every stored count, a retired count is older than every received count, and two
-counts within 32767 slots below ``now_slot`` compare modulo 2^16. The flags, ``now_slot`` and their comparators take
-974 synthesized cells, 41 of them flops (50,324 cells against 49,350 without them, runs/20-release-1.4.rst).
+newest header, the slot of a checked header that waits to be taken, the last accepted command, the four queue entries
+and the two result sets) has a retired flag beside it. A count is newer than ``now_slot`` by at most 32767 when it is
+received, so ``now_slot`` moves less than 32768 slots at a step. Each flag is taken at every step, and while it is
+clear the count's age ``(now_slot - count) mod 2^16`` is exact, so its top bit marks the count retired. The waiting
+header's flag is cleared when the header is checked, where its slot lies within 32767 slots of ``now_slot``, and its
+half takes the flag with the tag when the header is accepted. A received count is compared with a stored one through
+``now_slot``: a count newer than ``now_slot`` is newer than every stored count, a retired count is older than every
+received count, and two counts within 32767 slots below ``now_slot`` compare modulo 2^16.
 
 Schedule
 --------

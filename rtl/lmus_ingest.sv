@@ -60,6 +60,7 @@ module lmus_ingest (
   logic [15:0]  half_complete_q;
   logic [15:0]  half_retired_q;
   logic         newest_retired_q;
+  logic         header_retired_q;
   logic         bad_header_q;
 
   logic [127:0] entry [2];
@@ -248,11 +249,15 @@ module lmus_ingest (
   end
 
   // retired counts
+  // The slot of a checked header is a stored count while the header waits to be taken, so it has a flag too: clear
+  // at the check, where the count lies within 32767 slots of now_slot, taken at every step, and handed to the half
+  // with the tag.
   logic retire_clk;
+  logic header_retired;
 
   lmus_clock_gate u_retire_gate (
     .clk     (clk),
-    .enable  (now_step || newest_update || header_take || core_rst),
+    .enable  (now_step || newest_update || header_take || state_q == DECIDE || core_rst),
     .scan_en (scan_en),
     .gclk    (retire_clk)
   );
@@ -261,11 +266,13 @@ module lmus_ingest (
     if (core_rst) begin
       half_retired_q   <= 16'd0;
       newest_retired_q <= 1'b0;
+      header_retired_q <= 1'b0;
     end else begin
       half_retired_q   <= half_retired;
       newest_retired_q <= newest_retired && !newest_update;
+      header_retired_q <= header_retired && state_q != DECIDE;
       if (header_take)
-        half_retired_q[header_half] <= 1'b0;
+        half_retired_q[header_half] <= header_retired;
     end
   end
 
@@ -274,6 +281,7 @@ module lmus_ingest (
   end
 
   assign newest_retired = newest_retired_q || aged(newest_q);
+  assign header_retired = header_retired_q || aged(header_slot);
 
   // half flags
   logic flags_clk;

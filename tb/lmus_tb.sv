@@ -612,6 +612,9 @@ module lmus_tb;
       take_result_beat();
   endtask
 
+  // a scripted group whose outcome the timing decides: it is computed, or it ends with missing_block
+  bit either_missing [MAX_CMD];
+
   task automatic take_result_beat();
     logic [64:0] got;
     logic [64:0] want;
@@ -624,6 +627,12 @@ module lmus_tb;
     end else begin
       if (res_beat >= res_count)
         fail($sformatf("result beat %h beyond the %0d expected", got, res_count));
+      want = res_mem[res_beat][64:0];
+    end
+    if (extra_results.size() == 0 && packet_beat == 0 && either_missing[res_packet] && res_data[30]) begin
+      res_mem[res_beat][63:24] = {32'd0, 1'b0, 1'b1, 2'b00, res_mem[res_beat][27:24]};
+      for (int i = 1; i < 6; i++)
+        res_mem[res_beat + i] = {3'd0, i == 5, 64'd0};
       want = res_mem[res_beat][64:0];
     end
     if (res_last !== (packet_beat == 5))
@@ -1464,6 +1473,8 @@ module lmus_tb;
     switch_index = -1;
     for (int t = 0; t < 4; t++)
       table_source[t] = -1;
+    for (int k = 0; k < MAX_CMD; k++)
+      either_missing[k] = 1'b0;
   endtask
 
   task automatic copy_pool_table(input int target, input int source);
@@ -1758,6 +1769,40 @@ module lmus_tb;
     check_registers();
   endtask
 
+  // A header waits while the commands move 65536 slots past its slot, and its tag must then read as retired. The
+  // group of slot 0 is running when its slot retires, so it is computed or ends with missing_block.
+  task automatic test_held_wrap();
+    int response;
+    logic [31:0] data;
+    start_script();
+    copy_pool_table(0, 0);
+    add_slot(0, 0);
+    add_block(0, 0, 2, BLOCK_BEATS, 1'b0);
+    either_missing[cmd_count] = 1'b1;
+    add_group(0, 0);
+    start_streams();
+    while (gram_index < SLOT_BEATS)
+      at_control();
+    wait_cycles(8);
+    if (gram_ready)
+      fail("the header of subband 0, slot 2, is not held while the group of slot 0 runs");
+
+    // each command less than 32767 slots past the newest count, which ends 98296 slots past the held header
+    add_marker(32766);
+    add_group(1, 65532);
+    add_marker(16'(98298));
+    wait_sent("header of slot 2, held for slot 0, and the commands up to slot 98298");
+    add_slot(0, 65532);
+    wait_sent("slot 65532");
+    wait_cycles(8);
+    axi_read(ADDR_STATUS, response, data);
+    if (response != OKAY || data[0] !== 1'b0)
+      fail($sformatf("after the blocks of slot 65532, STATUS reads %h (response %0d): the block of subband 0 was dropped against the tag of slot 2, 98296 slots behind the newest count",
+                     data, response));
+    finish_streams();
+    check_registers();
+  endtask
+
   // short cfg reset
   // The sweep places a throughput read at every clk_cfg position from 10 to 41 cycles ahead of a group's last result
   // beat, which comes a fixed time after the rate unit's weight reads. Each group is offered a fixed time after the
@@ -1915,6 +1960,7 @@ module lmus_tb;
       "tag_wrap": test_tag_wrap();
       "empty_block": test_empty_block();
       "stream_ahead": test_stream_ahead();
+      "held_wrap": test_held_wrap();
       "short_cfg_reset": test_short_cfg_reset();
     endcase
   endtask
@@ -1981,7 +2027,8 @@ module lmus_tb;
         "core_reset": test_core_reset();
         "cfg_reset": test_cfg_reset();
         "errors": test_errors();
-        "closed_slot", "old_tag", "tag_wrap", "empty_block", "stream_ahead", "short_cfg_reset": run_script(test_name);
+        "closed_slot", "old_tag", "tag_wrap", "empty_block", "stream_ahead", "held_wrap", "short_cfg_reset":
+          run_script(test_name);
         default: fail({"unknown test ", test_name});
       endcase
     end
