@@ -29,9 +29,11 @@ read_sdc -read_dir /opt/signoff [dict get $mode_sdc func]
 # kept clock gates, also those held open
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-# effort by grade: at 1 GHz the default effort misses the clock by 4% by its own estimate and spends area on the
-# miss; high effort comes within 1% with 1% less area (runs/21-synthesis-effort-1g.rst)
-set effort [dict get {lmus medium lmus_1g high} $::env(LMUS_GRADE)]
+# high effort for both grades: at 1 GHz the default effort misses the clock by 4% by its own estimate and spends area
+# on the miss, where high effort comes within 1% with 1% less area (runs/21-synthesis-effort-1g.rst); at 800 MHz
+# high effort builds 1,795 cells fewer (48,529 against 50,324), which the 800 MHz cell goal needs
+# (runs/22-release-1.5.rst)
+set effort [dict get {lmus high lmus_1g high} $::env(LMUS_GRADE)]
 synthesize -effort $effort -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
