@@ -331,7 +331,7 @@ Every other target of release 1.0 stays at its limit in both grades.
      - at most 7.07 mW
      - 7.07 mW
    * - placed cells (``placed_cells``)
-     - at most 55,500, 57,472 with the spares and the slot-count flags (Spare cells)
+     - at most 55,500, 56,472 with the spares (Spare cells)
      - 58,782
    * - setup slack, ``func`` at SS (``setup_slack_func_SS_ns``)
      - at least +40 ps
@@ -546,9 +546,10 @@ scan-inserted netlist (every flop as its scan twin) plus the nine macros, over t
 The trial placement run (runs/01-trial-placement.rst) gave 8,259 um2 of cells and 5,969 um2 of macros, so the core is
 131.868 by 200.070 um and the die 136.188 by 204.390 um (aspect 1.5008). This outline was frozen with the RTL, so the
 flow keeps its core width for any later netlist (``frozen_core_width``), and the starting utilization moves with the
-netlist instead. ``make check-floorplan`` holds it within one point of 54%. The release 1.4 netlists give 54.5% at
-800 MHz and 54.6% at 1 GHz, where synthesis runs at high effort: at the default effort the 1 GHz netlist missed the
-clock by its synthesis estimate, spent area on it and reached 55.05% (runs/21-synthesis-effort-1g.rst).
+netlist instead. ``make check-floorplan`` holds it within one point of 54%. Both grades are synthesized at high
+effort, and the release 1.5 netlists give 54.1% at 800 MHz and 54.5% at 1 GHz (runs/22-release-1.5.rst); at the
+default effort the 1 GHz netlist of release 1.4 missed the clock by its synthesis estimate, spent area on it and
+reached 55.05% (runs/21-synthesis-effort-1g.rst).
 
 ::
 
@@ -689,8 +690,8 @@ on its site's tie net, every output open, nothing else on a tie net, each flop's
 through the tree builder's buffers alone, and each gate's clock traced back to the clock port that the plan names. It
 then reports, and holds to the limits above, the distance from any core site to the nearest spare of each kind and each
 unit's figures for a whole fix. It runs in ``make signoff`` on the final layout of each grade and in continuous
-integration on the placed layout of each grade. The cell goal of ``lmus`` rises by the 972 spares, and by 1,000 for
-the slot-count flags (974 synthesized cells, Unit boundaries), to 57,472 placed cells.
+integration on the placed layout of each grade. The cell goal of ``lmus`` rises by the 972 spares to 56,472 placed
+cells.
 
 Power grid
 ~~~~~~~~~~

@@ -34,10 +34,10 @@ figure = "power_outside_macros_mw"
 value = "power_mw - macro_power_mw"
 max = 7.07
 
-# the function's 55,500 placed cells, the 972 spare cells and 1,000 for the slot-count flags
+# the function's 55,500 placed cells and the 972 spare cells
 [[goal]]
 figure = "placed_cells"
-max = 57472
+max = 56472
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
