@@ -122,6 +122,11 @@ set spare_edge 1.5
 # every core site outside the macros within this of a clk_core flop group's site, in x plus y: the spare plan's 75 um,
 # which make spare-check then measures from the flops themselves
 set spare_flop_reach 75.0
+# a whole fix of gates within this of 95% of each control unit's registers, in x plus y, measured to the sites: the
+# spare plan's 70 um, less 5 um, since make spare-check measures to the cells, which stand in a run of about 6 um
+# along the row from the site (a fix at 68.0 um by the sites read 70.2 um by the cells in one placement), and on the
+# placed and final layouts
+set spare_fix_reach 65.0
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

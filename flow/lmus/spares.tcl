@@ -227,6 +227,77 @@ while {$worst > $flop_reach} {
 puts [format "spares: every core site within %.1f um of a clk_core flop group's site, in x and y" \
     [expr {$worst / double($dbu)}]]
 
+# a whole fix of gates for each control unit: the sites that a fix of spare_fix_gates takes, nearest first, lie within
+# spare_fix_reach of 95% of the unit's registers, in x plus y. While a unit misses that, the gates-only site that lies
+# nearest another site (the one the spread misses least) moves to the candidate beside the unit's registers that
+# brings the unit's 95th percentile lowest, if any does
+set site_gates [tcl::mathop::+ {*}[lmap {cell count} $spare_gates { set count }]]
+set fix_sites [expr {int(ceil(double($spare_fix_gates) / $site_gates))}]
+set fix_reach [expr {round($spare_fix_reach * $dbu)}]
+set unit_registers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach unit $spare_units {
+        if {![string match "$unit.*" [$inst getName]]} continue
+        set box [$inst getBBox]
+        dict set unit_registers $unit [expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}] 1
+    }
+}
+proc spare_fix_high {unit sites} {
+    set reaches {}
+    foreach key [dict keys [dict get $::unit_registers $unit]] {
+        set point [split $key ,]
+        set distances [lsort -integer [lmap site $sites { spare_distance $point $site }]]
+        lappend reaches [lindex $distances [expr {$::fix_sites - 1}]]
+    }
+    set reaches [lsort -integer $reaches]
+    lindex $reaches [expr {int(ceil(0.95 * ([llength $reaches] - 1)))}]
+}
+set unit_site_count [expr {[llength $spare_units] * $spare_unit_sites}]
+foreach unit $spare_units {
+    set high [spare_fix_high $unit $chosen]
+    while {$high > $fix_reach} {
+        set donor -1
+        set donor_distance Inf
+        for {set index $unit_site_count} {$index < [llength $chosen]} {incr index} {
+            if {$index in $core_flop_sites} continue
+            set distance Inf
+            for {set other 0} {$other < [llength $chosen]} {incr other} {
+                if {$other == $index} continue
+                set distance [expr {min($distance, [spare_distance [lindex $chosen $index] [lindex $chosen $other]])}]
+            }
+            if {$distance < $donor_distance} {
+                set donor $index
+                set donor_distance $distance
+            }
+        }
+        if {$donor < 0} { error "spares: no gates-only site left to move for $unit" }
+        set rest [lreplace $chosen $donor $donor]
+        set best {}
+        set best_high $high
+        foreach candidate $candidates {
+            lassign $candidate x y
+            if {![dict exists $unit_squares $unit [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}]]} continue
+            if {$candidate in $chosen} continue
+            set trial_high [spare_fix_high $unit [concat $rest [list $candidate]]]
+            if {$trial_high < $best_high} {
+                set best $candidate
+                set best_high $trial_high
+            }
+        }
+        if {![llength $best]} {
+            error [format "spares: no move of a gates-only site brings a fix within %.1f um of 95%% of %s's registers" \
+                $spare_fix_reach $unit]
+        }
+        puts [format "spares: a fix in %s lay within %.1f um of 95%% of its registers; the gates of site %d move to %.1f, %.1f" \
+            $unit [expr {$high / double($dbu)}] $donor [expr {[lindex $best 0] / double($dbu)}] \
+            [expr {[lindex $best 1] / double($dbu)}]]
+        set chosen [lreplace $chosen $donor $donor $best]
+        set high $best_high
+    }
+    puts [format "spares: a fix in %s within %.1f um of 95%% of its registers" $unit [expr {$high / double($dbu)}]]
+}
+
 # clk_cfg flop groups at the sites beside the registers of that clock, spread out in the same way
 set cfg_squares [dict create]
 set cfg_xs {}
