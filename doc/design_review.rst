@@ -494,8 +494,10 @@ the flow was run for release. The reviewer ran each case on a copy of the model.
        tag written from a count that is already retired would read live where flags are taken only at steps.
      - moderate
      - ``now_slot`` and the retired flags are at the boundaries. A count reads retired when its flag is set or its age
-       at the present ``now_slot`` is 32768 or more, so a tag written late still reads retired.
-     - bench runs ``closed_slot``, ``old_tag`` and ``tag_wrap``; unit boundaries in the specification
+       at the present ``now_slot`` is 32768 or more, so a tag written late still reads retired. A tag written 65536 or
+       more slots late, from a header that waited that long, needs a flag of its own: release 1.5 gives the waiting
+       header's slot one, which its half takes with the tag (runs/22-release-1.5.rst).
+     - bench runs ``closed_slot``, ``old_tag``, ``tag_wrap`` and ``held_wrap``; unit boundaries in the specification
    * - SC5
      - The window did not say which counts it binds; the model refused a beat without the start code whose slot field
        lay outside it.

@@ -644,9 +644,19 @@ sites of gates alone are taken in the same way over all candidates. With six of 
 sites, the 800 MHz tree took about 40 buffers and 0.2 mW more (runs/19-release-1.3.rst). Where a core site outside
 the macros then lies more than 75 um, in x plus y, from every ``clk_core`` flop group's site, a group moves to the site
 without one that lies nearest that core site, taken from the site whose loss leaves the farthest core site nearest,
-until none lies so far (``spare_flop_reach``). At 800 MHz no group moves. At 1 GHz in release 1.4 the east strip beside
-bank 5 lay 81 um from every group, and one of the AXI bridge's four groups moved to a site of gates alone there
-(runs/21-synthesis-effort-1g.rst). The four ``clk_cfg`` groups stand at the sites beside the ``clk_cfg`` registers,
+until none lies so far (``spare_flop_reach``). In the release 1.5 layouts one group moves at 800 MHz, where a core
+site lay 75.6 um from every group and the group of site 0 moved to site 40, and none at 1 GHz (the global placement
+logs, runs/22-release-1.5.rst). In release 1.4 it was the other way round: at 1 GHz the east strip beside bank 5 lay
+81 um from every group, and one of the AXI bridge's four groups moved to a site of gates alone there
+(runs/21-synthesis-effort-1g.rst). Then each control unit's whole fix of gates is held in the same way: the sites that a fix of
+60 gates takes, nearest first, must lie within 65 um of 95% of the unit's registers, in x plus y
+(``spare_fix_reach``, the check's 70 um less 5 um, since the check measures to the cells, which stand in a run of
+about 6 um along the row from their site, and on layouts after legalization). While a unit misses it, the gates-only
+site that lies nearest another site moves to the candidate beside the unit's registers that brings the unit's 95th
+percentile lowest. In the release 1.5 placement at 800 MHz, the ingest's registers in the east strip reached a fix
+within 68.0 um by the sites and 70.2 um by the check, and site 41 moved beside them (59.7 um by the sites); at 1 GHz
+no site moves. The flop groups keep the reach of the rule above, and the AXI bridge's fix, whose flops bind it, is not
+moved by this rule. The four ``clk_cfg`` groups stand at the sites beside the ``clk_cfg`` registers,
 which all belong to the AXI bridge and its reset synchronizer: the site nearest their median first, then each time the
 one farthest from those taken.
 
@@ -736,10 +746,12 @@ drops a double-width rule as a whole, so the rule is spacing only.
 
 The skew limit of 80 ps covers every register and memory clock pin of ``clk_core`` at SS and FF, and is spent as
 follows. The tree builder balances the ungated and gated registers within its bound of 60 ps, and reaches about 25 ps
-by its own count. The port registers' gates hang a level higher, which puts their registers about 30 ps before the
-mean arrival, close to the mean that the input delays count from. The memories hang a level ahead of their nearest
-leaf, between 55 ps before and 25 ps after the mean, because their 50 ps of hold matter more than the setup that they
-have spare. At 800 MHz the twins copy the tree buffer, which kept 400 hold buffers off the port and memory inputs of
+by its own count. The port registers' gates hang a level higher, which puts their registers before the mean arrival,
+nearer the mean that the input delays count from. The memories hang a level ahead of their nearest leaf, before the
+mean or near it, because their 50 ps of hold matter more than the setup that they have spare. How far ahead a level
+reaches depends on the tree that the builder makes for the netlist: in the release 1.5 layouts at SS the port
+registers lie up to 58 ps before the mean at 800 MHz (sign-off's limit is 62.5 ps) and within 13 ps of it at 1 GHz,
+and the memories 36 to 18 ps before the mean at 800 MHz and 48 to 29 ps before it at 1 GHz (runs/22-release-1.5.rst). At 800 MHz the twins copy the tree buffer, which kept 400 hold buffers off the port and memory inputs of
 a block that must stay under its cell ceiling; at 1 GHz they are the smallest clock buffer, which clocks the early
 sinks later but saved about 0.06 mW of clock power where power binds (runs/17-grade-1g-closure.rst). A 1 GHz twin
 that clocks a memory gate is a ``BUFx12f`` of the SLVT flavor instead, since the gates of the banks on the east side
@@ -747,10 +759,10 @@ can stand 120 um from the leaf that they hang above, and the small twin put thei
 registers' earliest (runs/20-release-1.4.rst). At 1 GHz a ``BUFx8`` drives each sink cluster
 (``clock_leaf_options``): left to choose, the tree builder drove 212 of its clusters with ``BUFx12f`` in one run, and
 the clock's cells drew 0.33 mW more than in the layout of 8aeb027, where power binds
-(runs/21-synthesis-effort-1g.rst). The latest registers lie 10 to 15 ps after the mean, so the spread stays near 65 ps
-in the worst case and leaves about 15 ps for routing. Both grades stay inside the limit (``make clock-tree-final`` on
-the release layouts, runs/20-release-1.4.rst and runs/21-synthesis-effort-1g.rst, with the spare clock gates among the
-sinks): at SS 51.5 ps among the registers and with the memories at 800 MHz, and 39.2 ps and 47.8 ps at 1 GHz.
+(runs/21-synthesis-effort-1g.rst). The latest registers lie 10 to 15 ps after the mean. Both grades stay inside the limit
+(``make clock-tree-final`` on the release 1.5 layouts, with the spare clock gates among the sinks): at SS 75.6 ps among
+the registers and with the memories at 800 MHz, where the early port registers of the high-effort netlist's shallower
+tree leave 4.4 ps, and 25.7 ps and 58.2 ps at 1 GHz (runs/22-release-1.5.rst).
 
 ``clk_cfg`` has few registers and a short tree. Delay buffers at its pin bring its latency at the bridge registers of
 ``lmus_axil`` to within about 10 ps of ``clk_core``'s, so the crossing needs no hold padding. After the tree the

@@ -330,6 +330,44 @@ sign-off command draws (59 of 294 in the second layout and in release 1.0), so e
      - not recorded
      - 0 (59 of 294 windows)
      - 9,163 um2, 57.8%; 9,287 um2, 58.3%
+   * - `800 MHz, gplace keeps no repair <22-release-1.5.rst>`_
+     - 047c673, trial
+     - final layout of ``lmus``, flow figures only: 56,648 placed cells against 56,765; dropped
+     - +53.7
+     - 0
+     - +8.1
+     - not recorded
+     - not run
+     - not recorded
+   * - `800 MHz, high effort <22-release-1.5.rst>`_
+     - edab656
+     - final layout of ``lmus``, sign-off slack and clocks: 55,686 placed cells, port registers 55.1 ps from the mean
+     - +79.0
+     - 0
+     - +8.4
+     - not recorded
+     - not run
+     - 9,086 um2, 57.5%
+   * - `records of d73dd5e <22-release-1.5.rst>`_
+     - d73dd5e
+     - GDS and views of both grades, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed each; every own check
+       passed; continuous integration of 52a9d0c then failed the 800 MHz spare check on the placed layout (70.2 um)
+     - +79.0 and +29.1
+     - 0
+     - +8.4 and +9.0
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,086 um2, 57.5%; 9,211 um2, 58.0%
+   * - `800 MHz, spare fix rule <22-release-1.5.rst>`_
+     - a315d38
+     - GDS and views of ``lmus``, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed, 55,836 placed cells;
+       every own check passed; continuous integration passed 22 of 22
+     - +69.0
+     - 0
+     - +6.7
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 9,121 um2, 57.6%
 
 RTL freeze
 ----------
@@ -342,4 +380,5 @@ which adds no logic: synthesis gives the same netlist. Release 1.1 changed it fo
 and release 1.2 for the clock gates of the lane-issue registers, the ingest's half flags and the pool table's write
 request, and for the pivot unit's position 7 (runs/17-grade-1g-closure.rst), and release 1.4 for the slot-count
 window and retired flags, the header with ``gram_last`` and the bridge request after a configuration reset
-(runs/20-release-1.4.rst), each with its reason in its commit message.
+(runs/20-release-1.4.rst), and release 1.5 for the retired flag of a waiting header's slot (runs/22-release-1.5.rst),
+each with its reason in its commit message.
