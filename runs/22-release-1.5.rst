@@ -192,7 +192,7 @@ Release run
 A fresh clone of f38a056 with the folder of locked limits and the locked testbench beside it, on eight threads:
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` with the two bounded equivalence steps left out of the shared checks
 (``SHARED_CHECKS`` without ``mutant-equivalence`` and ``test-mutant-equivalence``), since their RTL, harness and
-synthesis are those of d73dd5e, on which they ran above. Excerpt of its log::
+synthesis are those of d73dd5e, on which they ran above. 82 minutes. Excerpt of its log::
 
    SIGNOFF PASS lmus: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lmus_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -201,10 +201,12 @@ synthesis are those of d73dd5e, on which they ran above. Excerpt of its log::
    integration-trial: PASS, every gap within 5 ps
    memory-gating: PASS, 11 runs, 9 memories each, read data equal to the free-running twin in every cycle
    lanes-range: PASS, 2 and 3 lanes elaborate, 1 and 4 stop
+   mutant-proof: PASS, slot-valid: the mutant keeps every step rule that the original keeps, in the first 40 cycles after reset
+   mutant-proof: the bad input was caught
 
 Both grades passed the sign-off under the release bars, with the figures of their records: the 800 MHz layout came
 out as in the record run of a315d38 and the 1 GHz layout as in that of d73dd5e. Every own check of both grades and
-every shared check that had ended when this record was written passed, each with its bad input caught (the clock-tree check's late memory, the
+every shared check that ran passed, each with its bad input caught (the clock-tree check's late memory, the
 integration trial's renamed pin, and the others). ``.ci/run`` on a second fresh clone of f38a056 passed all 22 steps
 in 24 minutes beside it.
 
